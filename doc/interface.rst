@@ -32,8 +32,9 @@ follows.
    * - ``rst_n`` low, ``presetn`` high
      - The sequencer, the gather unit, the solver, the core registers and all
        four partitions return to their reset state. Trim outputs become 0
-       during reset. APB accesses complete with ``apb_slverr`` while the core
-       is in reset, and ``irq`` keeps its value.
+       during reset, and ``tone_select`` and ``tone_enable`` become 0. APB
+       accesses complete with ``apb_slverr`` while the core is in reset.
+       ``STATUS.DONE`` clears, so ``irq`` falls within 4 ``pclk`` cycles.
    * - ``rst_n`` released
      - Each ``trimN_update`` is high for exactly one cycle within 8 cycles
        after ``rst_n`` rises, with ``trimN_value`` all zero. An APB access
@@ -133,8 +134,8 @@ APB
 
 The slave follows the AMBA APB protocol with wait states. ``apb_ready`` is
 high for exactly one ``pclk`` cycle at the end of each access, together with
-``apb_slverr`` and, for a read, ``apb_rdata``. An access takes about 2
-``pclk`` cycles plus 4 ``clk`` cycles for the handshake into the core domain.
+``apb_slverr`` and, for a read, ``apb_rdata``. An access takes 4 to 6
+``pclk`` cycles, most of them for the handshake into the core domain.
 A new access may start in the cycle after ``apb_ready``.
 
 An access ends with ``apb_slverr`` high, and has no effect, when it is a
@@ -147,6 +148,9 @@ Registers
 ~~~~~~~~~
 
 All registers are in the core domain. Unused bits read 0 and ignore writes.
+"During a run" means while ``STATUS.BUSY`` is 1, which includes the
+commands of ``CONTROL``. A write to ``STATUS`` without bit 1 set has no
+effect and is not refused.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +315,10 @@ tone session:
 4. After the last pass, wait for all results, then lower ``tone_enable``.
    If any partition reported a bad record during the session, the
    session is repeated from step 1 (at most 3 times per tone and
-   iteration, each counted in ``REPEATS``).
+   iteration, each counted in ``REPEATS``). After the third repeat the run
+   goes on with the results it has. The sequencer never clears the
+   partitions' error flags, so ``DAC_ERROR`` stays set until
+   ``CONTROL.CLEAR_ERRORS``.
 
 After the last tone the solver computes the update for every DAC and
 sub-DAC, the run's trims take the new values, and the new trims are
@@ -323,10 +330,12 @@ iterations (``LIMIT``). The update of the last iteration is applied in both
 cases. ``BUSY`` falls, ``DONE`` rises and ``irq`` follows if enabled.
 
 ``CONTROL.MEASURE`` runs only the nominal pass of each tone, with the
-current trims, stores it, and ends with ``DONE`` without a solve.
+current trims, stores it, and ends with ``DONE`` without a solve. It clears
+``ITERATIONS`` and ``REPEATS`` like a run and leaves ``RESIDUAL_N``,
+``CLAMP_N`` and ``SINGULAR`` unchanged.
 ``CONTROL.COMMIT_TRIMS`` sends all 96 trim registers and commits them.
 ``CONTROL.LOAD_TWIDDLE`` writes the twiddles of tone ``TEST.TONE`` at
-once; a partition whose correlator is busy drops the writes and flags them.
+once; a partition whose ``sts_busy`` is high drops the writes and flags them.
 
 Measurement store
 ~~~~~~~~~~~~~~~~~

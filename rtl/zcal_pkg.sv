@@ -1,4 +1,4 @@
-// Zojila-CAL shared constants
+// Zojila-CAL package
 
 package zcal_pkg;
 

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it for ordinary
+operation, limits and errors, and budgets, and reported only faults that they
+could show with a failing case. The plan was then fixed as below, and the
+design specification carries the fixes.
+
+The testbench runs are runs of ``tb/zcal_tb.sv``, and the model tests are in
+``model/test_model.py``. In the last column, "exists" marks a test that is in
+the repository and passes, and "planned" one that is not written yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Sensitivities measured only in the first iteration. A tone selected
+       again restarts at another phase (180 degrees for bin 17 restarted 256
+       samples later), so the gain column points the other way and the update
+       increases the error.
+     - high
+     - All seven passes of a tone come from one tone session in each
+       iteration.
+     - planned: testbench run ``calibrate``, with the tone restarting at a
+       new phase in every session
+   * - R2
+     - No settling after a trim commit. With one record of latency through
+       the DAC and receiver and ``S = 0``, the "+" pass measures the old
+       trims and the "-" pass the "+" trims, so the sensitivity has the wrong
+       sign.
+     - high
+     - After each tone change and each commit the partitions discard a
+       programmed number of whole records (``SETTLE``) before averaging.
+     - planned: testbench runs ``calibrate`` (receiver latency in the loop)
+       and ``records`` (no averaged record holds a sample from before the
+       commit and its settle records)
+   * - R3
+     - Tone bins at multiples of 32. At bin 32 a sub-DAC's tone and image
+       share one DFT bin, and at 64 or 128 the tone lands in the DC result,
+       so an even spread 32, 64, ..., 256 fails on all tones.
+     - high
+     - A bin must be nonzero, below 256 and not a multiple of 32. Other
+       values are refused with ``apb_slverr``.
+     - exists: model tests ``test_bin_128_puts_the_tone_in_dc``,
+       ``test_bin_32_puts_tone_and_image_in_one_bin`` and
+       ``test_config_refuses_bins``. Planned: testbench run ``registers``
+       (refused bins)
+   * - R4
+     - Update not scaled by the perturbation step. With ``d = 4`` and
+       ``G = 0`` a 40 LSB gain error falls by only a quarter per iteration and
+       stalls 1 to 2 LSB short.
+     - medium
+     - The solution is multiplied by ``d`` and keeps its fraction until the
+       final rounding. Each kind's update is also made zero-mean across the
+       sub-DACs, so the common offset, gain and delay do not drift.
+     - exists: model test ``test_gain_error_removed_in_one_iteration``
+       (within 1 LSB at ``G = 0``, ``d = 4``). Planned: testbench run
+       ``calibrate``
+   * - R5
+     - Correlator double-booked at ``S = 0``, and no time to read the 24
+       results at ``S = 1``, with ``LANES = 2``.
+     - medium
+     - A pass starts only when the correlator is free, results are copied to
+       a buffer at the end of a pass, and a pass does not end into an unread
+       buffer.
+     - planned: testbench runs ``solve`` (``S = 0``) and ``solve_s1``
+       (``S = 1``), back-to-back passes checked against the model
+   * - R6
+     - A bench that counts pipeline fill reads 261 cycles per pass and fails
+       the limit of 512 on cycles times lanes.
+     - low
+     - ``dft_pass_cycles`` counts valid cycles from a pass's first bank read
+       to its last, inclusive.
+     - planned: testbench run ``workload``
+   * - R7
+     - A core reset cleared the trim outputs without a strobe. A DAC that
+       loads on the strobe keeps its old trims, and the next iteration mixes
+       two operating points.
+     - medium
+     - ``trim_update`` is high for one cycle after a core reset ends.
+     - planned: testbench run ``core_reset``, with a DAC model that loads
+       only on the strobe
+   * - R8
+     - A saturated solve froze all three trims of a sub-DAC. One that needs
+       +600 LSB of offset stopped at 450 with gain and skew unconverged, and a
+       perturbation at the rails was undefined.
+     - medium
+     - Each trim is clamped on its own to ``-511 + d`` to ``511 - d`` with a
+       status bit each. Only a singular system leaves a sub-DAC unchanged.
+     - exists: model tests ``test_clamp_sets_its_bit`` and
+       ``test_singular_sub_dac_keeps_its_trims``. Planned: testbench run
+       ``solve`` (offset beyond the range, singular sub-DAC)
+   * - R9
+     - Ports with no driver or load in the limits. Sign-off fails such ports
+       in each mode, and the first limits named only the functional
+       ports in ``func``.
+     - medium
+     - The top's limits end with an entry that gives all ports a driver and
+       load in all modes. The partition's port entries are in its own
+       configuration.
+     - planned: ``signoff run --early`` on both levels in CI
+   * - R10
+     - Clock H split at the die's midpoint. The west column shifts the row,
+       so the arms differ by 50 to 70 um, which is 30 to 44 ps against a
+       20 ps budget.
+     - high
+     - The H is split by the partitions' pins, and the skew budget is
+       rebalanced with 15 ps of margin.
+     - planned: ``scripts/check_clock.tcl`` on the routed top, at SS and FF
+   * - R11
+     - Cell ceilings of 44,000 and 34,000 read as relaxing the estimates of
+       22,000 and 17,000.
+     - high
+     - Not adopted. The counts are estimates, synthesis settings alone move a
+       count by half, and the size is held by setting ``LANES`` nearest
+       22,000 cells per partition and by the outline derived from the
+       measured area. The ceilings catch gross growth only.
+     - planned: the run record of the first synthesis, with the cell count
+       and the ``LANES`` chosen
+   * - R12
+     - The twiddle macro covered the centre of the partition's south edge,
+       where ``clk`` and ``rst_n`` were planned, so no register could be
+       within 10 um of those pins and the buses lost frontage.
+     - medium
+     - The bank columns stop about 12 um above the south edge so that a bus
+       band runs under them. The twiddle macro keeps R0 with its pins facing
+       west, and ``clk`` and ``rst_n`` sit east of it.
+     - planned: ``scripts/check_floorplan.tcl`` (pin sides, macro
+       orientation, port-register distance)
+   * - R13
+     - Power straps of 0.2 um on M6 and M7. With reserved tracks every
+       0.32 um and 0.072 um of spacing for wide wires, a strap can be at most
+       0.144 um wide.
+     - medium
+     - Straps on M6 and M7 are groups of minimum-width wires on the four
+       free tracks, because the layer's width table has no width between
+       0.032 and 0.16 um. Lateral current goes on M5 and M8, and the IR
+       estimate was redone.
+     - planned: ``scripts/check_rules.tcl`` (no wire on reserved tracks),
+       the sign-off ``ir`` check at both levels
+   * - R14
+     - The LEF lists VDD and VSS as pins, so "five or more pins" covers most
+       logic cells, and the area estimate left the padding out.
+     - medium
+     - All LEF pins count, supply pins included, and the outline includes
+       the padding.
+     - planned: ``scripts/check_rules.tcl`` (no missing padding),
+       ``scripts/check_floorplan.tcl`` (utilization)

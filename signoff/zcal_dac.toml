@@ -1,0 +1,43 @@
+# Partition zcal_dac: implementation settings for sign-off
+include = "signoff/zcal_dac.limits.toml"
+design = "designs/zcal_dac.json"
+
+[files]
+synth = "build/zcal_dac/1_synth.v"
+odb = "build/zcal_dac/6_final.odb"
+gds = "build/zcal_dac/6_final.gds"
+
+# Memories, with models of our own because the kit's OR each write into the array
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/zcal_dac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/zcal_dac_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset from the top is released through the partition's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n high through shift"
