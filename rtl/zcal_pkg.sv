@@ -3,7 +3,7 @@
 package zcal_pkg;
 
   // correlator lanes per partition (1, 2 or 4)
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam int NUM_DACS = 4;
   localparam int NUM_SUBDACS = 8;
