@@ -41,6 +41,7 @@
       "rtl/twiddle_gen.sv",
       "rtl/gather.sv",
       "rtl/meas_ram.sv",
+      "rtl/multiplier.sv",
       "rtl/cmac.sv",
       "rtl/solver.sv",
       "rtl/bus_pipe.sv",

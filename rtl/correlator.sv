@@ -186,8 +186,10 @@ module correlator
     assign multiply_twiddle[0] = twiddle_delay[ROTATE_STAGES-1][0];
     assign multiply_twiddle[1] = twiddle_delay[ROTATE_STAGES-1][1];
   end else begin : g_direct
-    assign multiply_sample = sample_q;
-    assign multiply_twiddle = lane_twiddle;
+    for (genvar i = 0; i < LANES; i++) begin : g_lane
+      assign multiply_sample[i] = sample_q[i];
+      assign multiply_twiddle[i] = lane_twiddle[i];
+    end
   end
 
   // Multiply each lane by its twiddle
