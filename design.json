@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=records",
-      "+test=twiddle_drop"
+      "+test=twiddle_drop",
+      "+test=clamp"
     ]
   },
   "macros": [

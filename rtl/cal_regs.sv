@@ -37,7 +37,6 @@ module cal_regs
 
   // status
   input  logic             busy,
-  input  logic             run_active,
   input  logic             done,
   input  logic             converged,
   input  logic             limit,
@@ -225,7 +224,7 @@ module cal_regs
               || !is_mapped
               || (access_write && is_read_only)
               || (access_write && refused_value)
-              || (run_active && refused_in_run);
+              || (busy && refused_in_run);
 
   assign write_ok = pending && phase == 2'd0 && access_write && !error;
   assign meas_read = pending && phase == 2'd0 && !access_write && is_meas && !error;

@@ -25,7 +25,6 @@ module cal_seq
 
   // status
   output logic             busy,
-  output logic             run_active,
   output logic             done,
   output logic             converged,
   output logic             limit,
@@ -471,15 +470,10 @@ module cal_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      run_active <= 1'b0;
-    end else if (state == IDLE && (start_run || start_measure)) begin
-      busy <= 1'b1;
-      run_active <= 1'b1;
-    end else if (state == IDLE && (start_commit || start_twiddle)) begin
+    end else if (state == IDLE && (start_run || start_measure || start_commit || start_twiddle)) begin
       busy <= 1'b1;
     end else if ((last_session_ends && mode == MODE_MEASURE) || run_ends) begin
       busy <= 1'b0;
-      run_active <= 1'b0;
     end else if ((state == COMMIT && slot_free && mode == MODE_COMMIT)
                  || (state == TWIDDLE && twiddle_done && mode == MODE_TWIDDLE)) begin
       busy <= 1'b0;

@@ -92,7 +92,6 @@ module zcal_top
   logic            clear_errors;
   logic            clear_done;
   logic            busy;
-  logic            run_active;
   logic            done;
   logic            converged;
   logic            limit;
@@ -261,7 +260,6 @@ module zcal_top
     .clear_errors     (clear_errors),
     .clear_done       (clear_done),
     .busy             (busy),
-    .run_active       (run_active),
     .done             (done),
     .converged        (converged),
     .limit            (limit),
@@ -330,7 +328,6 @@ module zcal_top
     .tone_bin                 (tone_bin),
     .test_tone                (test_tone),
     .busy                     (busy),
-    .run_active               (run_active),
     .done                     (done),
     .converged                (converged),
     .limit                    (limit),
