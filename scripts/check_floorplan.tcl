@@ -100,14 +100,14 @@ foreach layer_name $reserved_layers {
     "$count obstructions, one track in five over [format %.2f $span] um gives about $expected"
 }
 
-# Check that every flop but the reset synchronizers is a scan flop
+# Check that every flop but the reset synchronizers' (stage_q and sync_q) is a scan flop
 set plain {}
 set scan 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match SDF* $name]} {
     incr scan
-  } elseif {[string match DFF* $name] && ![string match *reset_sync* [$inst getName]]} {
+  } elseif {[string match DFF* $name] && ![regexp {reset[^.]*\.(stage|sync)_q_reg$} [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }

@@ -41,3 +41,52 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n high through shift"
+
+# Port budgets of the partition, derived from the top's in flow/constraints/zcal_dac_func.sdc
+[[timing.port]]
+name = "obs*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "trim*"
+modes = ["func"]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "twd*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+output_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "sts*"
+modes = ["func"]
+output_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+# Every other port, clocks and test ports included, in every mode: drive and load only
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10

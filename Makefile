@@ -1,0 +1,92 @@
+# Zojila-CAL build
+
+THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD := build
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_COPY := $(BUILD)/kit
+
+export THREADS RTL_DIR
+
+DAC_VIEWS := $(BUILD)/zcal_dac/zcal_dac.lef
+DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib)
+
+.DELETE_ON_ERROR:
+.PHONY: all place FORCE \
+	dac-synth dac-floorplan dac-place top-synth top-floorplan top-place
+
+all: place
+place: dac-place top-place
+
+dac-synth: $(BUILD)/zcal_dac/1_synth.v
+dac-floorplan: $(BUILD)/zcal_dac/2_floorplan.odb
+dac-place: $(BUILD)/zcal_dac/3_place.odb $(DAC_VIEWS) $(DAC_MODELS)
+top-synth: $(BUILD)/zcal_top/1_synth.v
+top-floorplan: $(BUILD)/zcal_top/2_floorplan.odb
+top-place: $(BUILD)/zcal_top/3_place.odb
+
+# Unpack the kit's Liberty once
+$(KIT_COPY)/.unpacked:
+	@mkdir -p $(KIT_COPY)
+	@for file in $(KIT)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_2*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) gzip -dc $$file > $(KIT_COPY)/$$name ;; *) cp $$file $(KIT_COPY)/$$name ;; esac; \
+	done
+	@touch $@
+
+# Stage inputs by content: a stamp is rewritten only when the hash of its inputs changes. Synthesis
+# hashes only its own section of the level's settings, so that later settings don't redo it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE $(KIT_COPY)/.unpacked $(2),$^); $(if $(2),sed -n '/^# Synthesis/$(comma)/^# Floorplan/p' $(2);) echo "$(1)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F) changed"; fi
+endef
+comma := ,
+
+# Run one stage with its log and run time
+define run_stage
+	@echo "make: $(1) $(2)"
+	@start=$$(date +%s); \
+	$(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(2) $$seconds" >> $(BUILD)/$(1)/runtime.txt; \
+	echo "make: $(1) $(2) done in $$seconds s"
+endef
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+FLOOR_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/straps.tcl flow/lib/scan.tcl
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/reports.tcl scripts/layout_png.py
+
+# Per level: $(1) level
+define level_rules
+$(BUILD)/$(1)/1_synth.hash: $(RTL_FILES) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(KIT_COPY)/.unpacked FORCE
+	$$(call stamp,$(RTL_DIR),flow/$(1)/setup.tcl)
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
+	$$(call run_stage,$(1),1_synth,DESIGN=$(1) yosys -c flow/lib/synth.tcl)
+
+$(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v $(FLOOR_SCRIPTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(2) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
+	$$(call run_stage,$(1),2_floorplan,DESIGN=$(1) $(OPENROAD) flow/lib/floorplan.tcl)
+
+$(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/2_floorplan.odb $(PLACE_SCRIPTS) flow/$(1)/setup.tcl flow/constraints/$(1)_func.sdc $(3) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.hash
+	$$(call run_stage,$(1),3_place,DESIGN=$(1) $(OPENROAD) flow/lib/place.tcl)
+endef
+
+$(eval $(call level_rules,zcal_dac,,))
+$(eval $(call level_rules,zcal_top,$(DAC_VIEWS),$(DAC_MODELS)))
+
+# Write the partition's abstract and timing views from its placement, one corner a session
+$(DAC_VIEWS) $(DAC_MODELS) &: $(BUILD)/zcal_dac/3_place.odb flow/lib/views.tcl flow/constraints/zcal_dac_func.sdc
+	$(call run_stage,zcal_dac,4_views_SS,DESIGN=zcal_dac CORNER=SS $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,zcal_dac,4_views_FF,DESIGN=zcal_dac CORNER=FF $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,zcal_dac,4_views_TT,DESIGN=zcal_dac CORNER=TT $(OPENROAD) flow/lib/views.tcl)
+
+FORCE:

@@ -1,0 +1,65 @@
+# Partition, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock, shifting at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation, doubled on the SRAMs because their views are typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+
+# Drivers and loads. The views for the top are written without a driver on the clock, which
+# write_timing_model would otherwise add to every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {!([info exists ::timing_model_view] && $::timing_model_view)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
+}
+set_load 10 [all_outputs]
+
+# Fanout limit, so that repair builds trees for the scan enable and the resets instead of chains
+set_max_fanout 20 [current_design]
+
+# Shift holds the scan enable and the test controls at 1
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+set outside [at_mean_arrival clk]
+
+# North edge: the top's 410 ps observation budget plus 30 ps for its port buffer and the wire down to this pin
+set north_inputs [get_ports {obs_data[*] obs_valid obs_start}]
+set_input_delay -max 440 {*}$outside $north_inputs
+set_input_delay -min 0 {*}$outside $north_inputs
+
+# North edge: the top's 450 ps trim budget plus 30 ps for the wire up to its pin and its port buffer
+set north_outputs [get_ports {trim_value[*] trim_update}]
+set_output_delay -max 480 {*}$outside $north_outputs
+set_output_delay -min 0 {*}$outside $north_outputs
+
+# South edge: the top's bus pipeline registers launch and capture within 30 um of these pins, so
+# clock-to-output, two buffers, the wire and 35 ps of skew between the levels fit in 300 ps
+set south_inputs [get_ports {twd_* cmd_*}]
+set_input_delay -max 300 {*}$outside $south_inputs
+set_input_delay -min 0 {*}$outside $south_inputs
+set south_outputs [get_ports {rsp_* sts_*}]
+set_output_delay -max 300 {*}$outside $south_outputs
+set_output_delay -min 0 {*}$outside $south_outputs
+
+# Chains: the top's 100 ps from its southwest pins plus up to 400 ps of buffered wire across the row of partitions
+set test_inputs [get_ports {scan_in[*]}]
+set_input_delay -max 500 {*}$outside $test_inputs
+set_input_delay -min 0 {*}$outside $test_inputs
+set_output_delay -max 300 {*}$outside [get_ports {scan_out[*]}]
+set_output_delay -min 0 {*}$outside [get_ports {scan_out[*]}]
+
+# Reset
+set_input_delay 0 {*}$outside [get_ports rst_n]
+
+# The reset pin is asynchronous. Its assertion is bounded to one shift period into the synchronizer and, in
+# shift, through the bypass to the reset logic; the synchronizer retimes the release, so hold is not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,194 @@
+# Shared OpenROAD setup
+
+set design $::env(DESIGN)
+set out [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]/$design
+source flow/lib/kit.tcl
+source flow/$design/setup.tcl
+file mkdir $out/reports
+
+# Read the physical views
+proc read_physical_views {} {
+  global tech_lef cell_lefs macro_lefs hard_blocks
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach block $hard_blocks {
+    read_lef build/$block/$block.lef
+  }
+}
+
+# Read Liberty at the slow and fast corners, kit cells first so that the units are ps and fF
+proc read_timing_views {} {
+  global macro_libs hard_blocks
+
+  # Silence the kit's known Liberty quirks: arcs from output pins, and FF arcs that SS lacks
+  suppress_message STA 1212
+  suppress_message STA 1111
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [kit_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+    foreach block $hard_blocks {
+      read_liberty -corner $corner build/$block/${block}_[string tolower $corner].lib
+    }
+  }
+
+  # Keep repair to the cells that synthesis may use
+  set_dont_use $::synth_dont_use
+}
+
+# Scan flops, clock gates and every cell with five or more LEF pins, supply pins included, get padding
+proc is_padded {master} {
+  set name [$master getName]
+  return [expr {[$master isCore] && ([llength [$master getMTerms]] >= 5 || [string match SDF* $name] || [string match ICG* $name])}]
+}
+
+# Pad those cells by one site each side
+proc apply_padding {} {
+  set padded {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[is_padded $master]} {
+        lappend padded [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $padded -left 1 -right 1
+  return [llength $padded]
+}
+
+# Outline, rows and tracks, with the core inset by a margin
+proc make_outline {width height margin} {
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+  source $::kit_dir/openRoad/make_tracks.tcl
+}
+
+# Block one track in five on each layer, counted from the die origin, so that every level shares the grid
+proc block_reserved_tracks {layers} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set count 0
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set half [expr {[$layer getWidth] / 2}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set positions [$grid getGridY]
+    } else {
+      set positions [$grid getGridX]
+    }
+    set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
+    foreach position $positions {
+      if {($position - [lindex $positions 0]) / $pitch % 5 != 0} continue
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        odb::dbObstruction_create $block $layer [$die xMin] [expr {$position - $half}] [$die xMax] [expr {$position + $half}]
+      } else {
+        odb::dbObstruction_create $block $layer [expr {$position - $half}] [$die yMin] [expr {$position + $half}] [$die yMax]
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# Port names that match a pattern, in bit order
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spread pins evenly along one edge between two positions, centred on the layer's tracks
+proc place_edge_pins {names edge from to layer depth} {
+  set count [llength $names]
+  if {$count == 0} return
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  set along_x [expr {$edge eq "north" || $edge eq "south"}]
+  set positions [expr {$along_x ? [$grid getGridX] : [$grid getGridY]}]
+  set pitch [ord::dbu_to_microns [expr {[lindex $positions 1] - [lindex $positions 0]}]]
+  set first [ord::dbu_to_microns [lindex $positions 0]]
+  set step [expr {double($to - $from) / $count}]
+  if {$step < $pitch} {
+    error "place_edge_pins: $count pins do not fit between $from and $to on the $edge edge"
+  }
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  switch $edge {
+    north { set across [expr {[ord::dbu_to_microns [$die yMax]] - $depth / 2}] }
+    south { set across [expr {[ord::dbu_to_microns [$die yMin]] + $depth / 2}] }
+    east { set across [expr {[ord::dbu_to_microns [$die xMax]] - $depth / 2}] }
+    west { set across [expr {[ord::dbu_to_microns [$die xMin]] + $depth / 2}] }
+  }
+  set index 0
+  foreach name $names {
+    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [expr {$first + round(($along - $first) / $pitch) * $pitch}]
+    if {$along_x} {
+      place_pin -pin_name $name -layer $layer -location [list $along $across] -pin_size [list $width $depth]
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list $across $along] -pin_size [list $depth $width]
+    }
+    incr index
+  }
+}
+
+# Merge buses so that each keeps its bit order and all of them spread over the same span
+proc interleave {args} {
+  set keyed {}
+  foreach names $args {
+    set count [llength $names]
+    set index 0
+    foreach name $names {
+      lappend keyed [list [expr {($index + 0.5) / $count}] $name]
+      incr index
+    }
+  }
+  return [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+}
+
+# Instances of one master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+# Read an SDC in which every object query must match something
+proc read_strict_sdc {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [format {
+      set found [::loose_%1$s {*}$args]
+      if {![llength $found]} {
+        error "sdc: %1$s $args matches nothing"
+      }
+      return $found
+    } $query]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
