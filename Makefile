@@ -12,8 +12,8 @@ DAC_VIEWS := $(BUILD)/zcal_dac/zcal_dac.lef
 DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib)
 
 .DELETE_ON_ERROR:
-.PHONY: all place FORCE \
-	dac-synth dac-floorplan dac-place top-synth top-floorplan top-place
+.PHONY: all place check FORCE \
+	dac-synth dac-floorplan dac-place dac-views dac-png top-synth top-floorplan top-place top-png
 
 all: place
 place: dac-place top-place
@@ -24,6 +24,13 @@ dac-place: $(BUILD)/zcal_dac/3_place.odb $(DAC_VIEWS) $(DAC_MODELS)
 top-synth: $(BUILD)/zcal_top/1_synth.v
 top-floorplan: $(BUILD)/zcal_top/2_floorplan.odb
 top-place: $(BUILD)/zcal_top/3_place.odb
+dac-views: $(DAC_VIEWS) $(DAC_MODELS)
+dac-png: $(BUILD)/zcal_dac/3_place.png
+top-png: $(BUILD)/zcal_top/3_place.png
+
+# Continuous integration: function checks, own checks and the partition through placement
+check:
+	THREADS=$(THREADS) bash scripts/ci_check.sh
 
 # Unpack the kit's Liberty once
 $(KIT_COPY)/.unpacked:
@@ -57,7 +64,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 FLOOR_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/straps.tcl flow/lib/scan.tcl
-PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/reports.tcl scripts/layout_png.py
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/reports.tcl
 
 # Per level: $(1) level
 define level_rules
@@ -78,6 +85,9 @@ $(BUILD)/$(1)/3_place.hash: $(BUILD)/$(1)/2_floorplan.odb $(PLACE_SCRIPTS) flow/
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.hash
 	$$(call run_stage,$(1),3_place,DESIGN=$(1) $(OPENROAD) flow/lib/place.tcl)
+
+$(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.odb scripts/layout_png.py
+	python3 scripts/layout_png.py --def $(BUILD)/$(1)/3_place.def --png $$@ $$$$(cat $(BUILD)/$(1)/lefs.txt)
 endef
 
 $(eval $(call level_rules,zcal_dac,,))

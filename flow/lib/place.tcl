@@ -63,6 +63,8 @@ write_sdc -no_timestamp $out/3_place.sdc
 write_def $out/3_place.def
 write_verilog $out/3_place.v
 
-# Draw the placement
+# List the abstracts for the layout picture
 set lefs [lmap lef [concat $tech_lef $cell_lefs $macro_lefs [lmap block $hard_blocks {expr {"build/$block/$block.lef"}}]] {file normalize $lef}]
-exec klayout -zz -r scripts/layout_png.py -rd def=$out/3_place.def -rd png=$out/3_place.png -rd lefs=[join $lefs " "] >@ stdout 2>@ stderr
+set channel [open $out/lefs.txt w]
+puts $channel [join $lefs "\n"]
+close $channel

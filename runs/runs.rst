@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is from the flow's
+own report at SS with the sign-off SDC (5% OCV, 10% on the memories, 27 ps
+setup uncertainty), on placement parasitics and ideal clocks. Hold is at FF
+with ideal clocks and is repaired only after the clock tree. Overflow and DRC
+count are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - core area (um2)
+     - record
+   * - synth-lanes2
+     - ``zcal_dac``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,708
+     -
+     - `LANES choice <lanes.rst>`_
+   * - synth-lanes1
+     - ``zcal_dac``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 28,211
+     -
+     - `LANES choice <lanes.rst>`_
+   * - dac-place-1
+     - ``zcal_dac``
+     - global placement
+     - -1,375
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Partition placement <zcal_dac_place.rst>`_
+   * - dac-place-2
+     - ``zcal_dac``
+     - placement
+     - +5.2
+     - 0
+     - -10.2
+     - not run
+     - not run
+     - 29,122
+     - 11,507
+     - `Partition placement <zcal_dac_place.rst>`_
+   * - top-place-1
+     - ``zcal_top``
+     - global placement
+     - -632
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Top placement <zcal_top_place.rst>`_
+   * - top-place-2
+     - ``zcal_top``
+     - detailed placement failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Top placement <zcal_top_place.rst>`_
+   * - top-place-3
+     - ``zcal_top``
+     - placement
+     - +0.4
+     - 0
+     - +1.5
+     - not run
+     - not run
+     - 36,747
+     - 75,613
+     - `Top placement <zcal_top_place.rst>`_
+
+The cell counts of placed runs leave out taps, and the top's count is its
+own logic without the partitions. The core area of the top includes the four
+partitions.
