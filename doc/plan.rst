@@ -213,8 +213,8 @@ record to the end of its last, with ``obs_valid`` continuously high and the
 results equal to the model's. It prints the lowest value over the four DACs as
 ``FIGURE fold_samples_per_cycle``, which must be at least 4.
 
-A DFT pass takes ``512 / LANES`` valid cycles, which is 256 at the planned
-``LANES = 2``. The testbench prints ``FIGURE dft_pass_cycles``, counted from the
+A DFT pass takes ``512 / LANES`` valid cycles, which is 512 at the chosen
+``LANES = 1`` (see Size). The testbench prints ``FIGURE dft_pass_cycles``, counted from the
 pass's first correlator read to its last, inclusive (``PASS_CYCLES``), and
 ``FIGURE correlator_lanes``. Their product must be at most 512.
 
@@ -301,27 +301,23 @@ Partition size
    * - twiddle macro
      - 702
      - 16.72 x 42.0 um
-   * - cells (estimate)
-     - 2,500
-     - 22,000 cells
-   * - padding (estimate)
-     - 480
-     - 16,500 padded cells x 2 sites x 0.0146 um2
+   * - cells with scan flops and padding (first synthesis)
+     - 4,358
+     - 27,653 cells at ``LANES = 1``, 3,374 um2 as synthesized
    * - total
-     - 4,806
+     - 6,184
      -
 
 Padding applies to all cells with five or more LEF pins, supply pins
 included, so only inverters, buffers, ties, taps, fillers and decaps go
-without it. The estimate assumes that three quarters of the cells are padded. At
-54% utilization the core needs 4,806 / 0.54 = 8,900 um2, which is 94.3 um
-square. Rounded up to the 8.64 um step the outline is 95.04 um square
-(9,033 um2, 53% including padding).
-
-The cell area is an estimate. The first synthesis replaces it, ``LANES`` is
-then set, and the outline is derived again by the same steps. Note that the
-sign-off utilization figure counts cells without their padding and will read
-about 48% for this outline. The 54% target includes padding.
+without it. The floorplan step sums the netlist's cells with each plain flop
+widened to its scan flop and each padded cell widened by two sites. At 54%
+utilization the core needs 6,184 / 0.54 = 11,450 um2, which is 107.0 um square.
+With the core margin and rounded up to the 0.96 um grid the outline is
+108.48 um square. The first estimate (2,500 um2 of cells, 95.04 um square) was
+replaced by these figures after the first synthesis. Note that the sign-off
+utilization figure counts cells without their padding and reads about 49.5%
+for this outline. The 54% target includes padding.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -439,11 +435,12 @@ hold no cells. A channel of about 10 um also separates the west column from
 In the ``meas_ram`` block the west pair is mirrored (MY) and the east pair is
 R0, so that all four pin edges face the logic between them. The width is
 72.0 + 3 x 105.6 + 95.04 = 483.84 um to the east side of ``u_dac3``, and with
-a 5.76 um east margin the outline is about 489.6 by 125.8 um. Like the
-partition's, these figures follow the cell estimate and are derived again after
-the first synthesis. The top's own cells (17,000, about 2,300 um2 with padding,
-estimate) and macros (2,809 um2) fill only a small part of the area outside the
-partitions, because the outline is set by the row of partitions.
+a 5.76 um east margin the outline is about 489.6 by 125.8 um at the estimated
+partition size. With the measured partition of 108.48 um, a west column of
+70.08 um, channels of 10.56 um and a south strip of 28.8 um, the flow's outline
+is 537.60 by 142.08 um. The top's own cells (35,013 at the first synthesis,
+about 4,400 um2) and macros (2,809 um2) fill only a small part of the area
+outside the partitions, because the outline is set by the row of partitions.
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +670,12 @@ synthesis settings alone move a count by half. Cells are counted at the first
 synthesis, and ``LANES`` is then set to 1, 2 or 4 to come nearest 22,000 cells
 per partition. The outline of each level is then derived from the measured
 cell area at 54% utilization.
+
+The first synthesis gave 33,708 cells at ``LANES = 2`` and 28,211 at
+``LANES = 1``, so ``LANES`` is 1. The top came to 35,013 cells, about twice its
+estimate, mostly in the solver, the shared multiplier and ``cmac``. Both are
+within the locked ceilings. The whole block is then about 150,000 placed cells
+against the 105,000 of the estimates.
 
 Verification
 ------------

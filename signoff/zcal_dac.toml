@@ -33,7 +33,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "the core reset from the top is released through the partition's own two-flop synchronizer"
 
 [[crossing]]
@@ -45,42 +44,36 @@ reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n 
 # Port budgets of the partition, derived from the top's in flow/constraints/zcal_dac_func.sdc
 [[timing.port]]
 name = "obs*"
-modes = ["func"]
 input_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "trim*"
-modes = ["func"]
 output_ns = [0.0, 0.48]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "twd*"
-modes = ["func"]
 input_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cmd*"
-modes = ["func"]
 input_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "rsp*"
-modes = ["func"]
 output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "sts*"
-modes = ["func"]
 output_ns = [0.0, 0.30]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10

@@ -1,0 +1,76 @@
+# Zojila-CAL
+
+Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
+
+![Placed zcal_top](runs/images/zcal_top_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at full size and meet setup at SS on placement parasitics. Clock trees, routing, GDS and the full sign-off run are open.
+
+## Targets and results
+
+Figures come from commit `HEAD` of this file's history and the runs named in [runs/runs.rst](runs/runs.rst). Placement timing is the flow's estimate with ideal clocks.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | WNS +5.2 ps (`zcal_dac`), +0.4 ps (`zcal_top`) after placement | runs dac-place-2, top-place-3 |
+| hold at FF, 8 ps uncertainty | met | not closed: no clock tree yet (-10.2 ps ideal, partition) | run dac-place-2 |
+| folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
+| DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
+| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 28,211 (`zcal_dac`), 35,013 (`zcal_top`) | [runs/lanes.rst](runs/lanes.rst), top synthesis |
+| SLVT share per level | at most 32% | 16.4% and 10.7% of placed cells | placement reports |
+| partition utilization | starts at 54% | 54.1% with padding at the floorplan | `scripts/check_floorplan.tcl` |
+| channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
+| insertion delay and skew | 600 ps and 100 ps | not measured | |
+| static IR drop | 1% partition, 2% top | not measured | |
+| manufacturability rule check | zero counts | not run (needs the routed database) | |
+| DRC and LVS | kit decks | not run | |
+
+## Using the repository
+
+You need these tools on the path, as installed on the project's machines:
+
+| tool | use |
+|---|---|
+| `signoff` | the project's sign-off command (`signoff help`); only its SIGNOFF PASS signs a level off |
+| Yosys with `read_slang` | synthesis |
+| OpenROAD | floorplan, grid, scan replacement, placement, views |
+| Verilator | testbench runs, through `signoff` |
+| Icarus Verilog | the four-state reset check |
+| Python 3 with NumPy and pytest | reference model, case files, layout pictures |
+| ASAP7 platform at `$FLOW_HOME/platforms/asap7` | cells, memories, technology |
+
+The test command, which CI runs through `.ci/run`:
+
+    make check
+
+It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan check, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants` at both levels. It closes with a line of passed and failed steps.
+
+The flow, by level and stage (outputs in `build/zcal_dac/` and `build/zcal_top/`):
+
+    make dac-synth dac-floorplan dac-place dac-views dac-png
+    make top-synth top-floorplan top-place top-png
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the memory models used in simulation |
+| `tb/` | the self-checking testbench of `zcal_top` and the partition-level testbench |
+| `model/` | the bit-accurate Python model, its tests and the generator of `tests/cases/` |
+| `tests/` | case files and bad inputs for the project's own checks |
+| `flow/` | the Tcl flow library, per-level setup and floorplan, and the SDC of each mode |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `scripts/` | own checks (floorplan, four-state reset), CI steps and the layout picture |
+| `doc/` | the specification, the interface specification and the design review |
+| `runs/` | the run table, run records and layout pictures |
+
+## Own checks
+
+The sign-off command does not measure everything the specification asks for. These scripts cover the rest, and each is seen to fail on a bad input in `make check`:
+
+| script | checks | bad input |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | macro columns and orientation, halos, pin sides, utilization, reserved-track obstructions, routing layers, scan flops; at the top the partition row, channels and store block | `tests/cases/bad_floorplan.tcl` |
+| `scripts/reset_xcheck.sh` | no control output of `zcal_top` unknown after both resets and after each alone (Icarus, four-state) | `tests/cases/xcheck_lost_reset.patch` |
+
+Still to be written: the scan shift simulation of every chain, flat timing across the hierarchy, insertion delay and skew, and the manufacturability rule check on the routed databases.
