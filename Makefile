@@ -64,7 +64,7 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 FLOOR_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/straps.tcl flow/lib/scan.tcl
-PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/reports.tcl
+PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/ports.tcl flow/lib/reports.tcl
 
 # Per level: $(1) level
 define level_rules

@@ -50,6 +50,47 @@ proc edge_of_port {bterm} {
   return [list inside $x $y]
 }
 
+# Distance from a port at (x, y) to the nearest flop on its net, through up to four stages of
+# gates; -1 when there is none
+proc register_distance {net x y forward {depth 0}} {
+  set best -1
+  if {$net eq "NULL" || $depth > 4} { return $best }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] == $forward} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG)} $master]} {
+      lassign [$inst getLocation] cell_x cell_y
+      set distance [expr {hypot([um [expr {$cell_x - $x}]], [um [expr {$cell_y - $y}]])}]
+    } else {
+      set distance -1
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] != $forward || [$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
+        set found [register_distance [$pin getNet] $x $y $forward [expr {$depth + 1}]]
+        if {$found >= 0 && ($distance < 0 || $found < $distance)} { set distance $found }
+      }
+    }
+    if {$distance >= 0 && ($best < 0 || $distance < $best)} { set best $distance }
+  }
+  return $best
+}
+
+# Loads of an input net, through its port buffer; an input that drives nothing needs no register
+proc port_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+      lappend loads $iterm
+      continue
+    }
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend loads {*}[[$pin getNet] getITerms] }
+    }
+  }
+  return [lsearch -all -inline -not -exact $loads {}]
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: $level from $db_file, die [um [$die dx]] x [um [$die dy]] um"
@@ -188,6 +229,28 @@ if {$level eq "zcal_dac"} {
     if {$name in {clk rst_n} && $x <= [$twiddle_box xMax]} { lappend misplaced "$name:west_of_twiddle" }
   }
   verdict pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 5]"
+
+  # Check that each port has its register within 10 um, through port buffers
+  if {[llength [insts_of_master BUF*]] > 0} {
+    set far {}
+    set worst 0.0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[$bterm getSigType] in {POWER GROUND} || $name in {clk scan_en test_mode}} continue
+      if {[string match scan_* $name] && !$stitched} continue
+      lassign [edge_of_port $bterm] edge x y
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT" && [llength [port_loads $net]] == 0} continue
+      set distance [register_distance $net $x $y [expr {[$bterm getIoType] eq "INPUT"}]]
+      if {$distance < 0 || $distance > 10.0} { lappend far "$name:[format %.1f $distance]" }
+      if {$distance > $worst} { set worst $distance }
+    }
+    verdict port_registers [expr {[llength $far] == 0}] \
+      [format "%d ports without a register within 10 um, worst %.1f um %s" [llength $far] $worst [lrange $far 0 4]]
+    if {[llength $far] > 0} { puts "info  far ports: [lmap entry $far {lindex [split $entry :] 0}]" }
+  } else {
+    puts "info  port_registers: not placed yet, not judged"
+  }
 
 } else {
 

@@ -60,7 +60,7 @@ step case_files python3 model/gen_cases.py --check
 # Four-state reset run, and the same on a copy with a lost reset
 step reset_xcheck scripts/reset_xcheck.sh
 rm -rf "$out/lost_reset" && mkdir -p "$out/lost_reset" && cp -r rtl "$out/lost_reset/"
-(cd "$out/lost_reset" && patch -s -p1 < ../../../tests/cases/xcheck_lost_reset.patch)
+patch -s -d "$out/lost_reset" -p1 < tests/cases/xcheck_lost_reset.patch
 step_fails reset_xcheck_lost_reset scripts/reset_xcheck.sh "$out/lost_reset/rtl"
 
 # Partition through placement, then its floorplan and early sign-off checks

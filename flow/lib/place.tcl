@@ -17,6 +17,13 @@ check_constraints $out/reports/place_check_setup.txt $unstitched_ports
 buffer_ports -inputs -outputs
 puts "place: [apply_padding] masters padded"
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Bring each port's registers to its pin, where the level has that rule
+if {[info exists port_register_inset]} {
+  source flow/lib/ports.tcl
+  set free_ports [concat clk scan_en test_mode [lmap port [get_ports {scan_in* scan_out*}] {get_full_name $port}]]
+  puts "place: [place_port_registers $free_ports $port_register_inset] port registers moved to their pins"
+}
 report_stage place_global
 
 # Partial blockages only shape the global placement, and the legalizer stalls on them

@@ -39,3 +39,4 @@ set clock_layers M4-M6
 set place_density 0.60
 set correlator_density 0.85
 set place_repair_timing 1
+set port_register_inset 2.0
