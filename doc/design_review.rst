@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it for ordinary
-operation, limits and errors, and budgets, and reported only faults that they
-could show with a failing case. The plan was then fixed as below, and the
-design specification carries the fixes.
+The plan was reviewed against the requirements before design work. Concrete
+cases were worked through it for ordinary operation, limits and errors, and
+budgets, and only faults that could be shown with a failing case were kept.
+The plan was then fixed as below, and the design specification carries the
+fixes.
 
 The testbench runs are runs of ``tb/zcal_tb.sv``, and the model tests are in
 ``model/test_model.py``. In the last column, "exists" marks a test that is in
@@ -28,7 +28,7 @@ the repository and passes, and "planned" one that is not written yet.
      - high
      - All seven passes of a tone come from one tone session in each
        iteration.
-     - planned: testbench run ``calibrate``, with the tone restarting at a
+     - exists: testbench run ``calibrate``, with the tone restarting at a
        new phase in every session
    * - R2
      - No settling after a trim commit. With one record of latency through
@@ -38,9 +38,10 @@ the repository and passes, and "planned" one that is not written yet.
      - high
      - After each tone change and each commit the partitions discard a
        programmed number of whole records (``SETTLE``) before averaging.
-     - planned: testbench runs ``calibrate`` (receiver latency in the loop)
-       and ``records`` (no averaged record holds a sample from before the
-       commit and its settle records)
+     - exists: testbench run ``calibrate`` (300-cycle receiver latency in
+       the loop; with ``SETTLE`` cut to 0 its mismatch check fails), and the
+       bit-exact ``solve`` and ``solve_s1`` runs, whose records change only
+       at a record boundary after each commit
    * - R3
      - Tone bins at multiples of 32. At bin 32 a sub-DAC's tone and image
        share one DFT bin, and at 64 or 128 the tone lands in the DC result,
@@ -50,7 +51,7 @@ the repository and passes, and "planned" one that is not written yet.
        values are refused with ``apb_slverr``.
      - exists: model tests ``test_bin_128_puts_the_tone_in_dc``,
        ``test_bin_32_puts_tone_and_image_in_one_bin`` and
-       ``test_config_refuses_bins``. Planned: testbench run ``registers``
+       ``test_config_refuses_bins``, and testbench run ``registers``
        (refused bins)
    * - R4
      - Update not scaled by the perturbation step. With ``d = 4`` and
@@ -61,7 +62,7 @@ the repository and passes, and "planned" one that is not written yet.
        final rounding. Each kind's update is also made zero-mean across the
        sub-DACs, so the common offset, gain and delay do not drift.
      - exists: model test ``test_gain_error_removed_in_one_iteration``
-       (within 1 LSB at ``G = 0``, ``d = 4``). Planned: testbench run
+       (within 1 LSB at ``G = 0``, ``d = 4``), and testbench run
        ``calibrate``
    * - R5
      - Correlator double-booked at ``S = 0``, and no time to read the 24
@@ -70,7 +71,7 @@ the repository and passes, and "planned" one that is not written yet.
      - A pass starts only when the correlator is free, results are copied to
        a buffer at the end of a pass, and a pass does not end into an unread
        buffer.
-     - planned: testbench runs ``solve`` (``S = 0``) and ``solve_s1``
+     - exists: testbench runs ``solve`` (``S = 0``) and ``solve_s1``
        (``S = 1``), back-to-back passes checked against the model
    * - R6
      - A bench that counts pipeline fill reads 261 cycles per pass and fails
@@ -78,14 +79,15 @@ the repository and passes, and "planned" one that is not written yet.
      - low
      - ``dft_pass_cycles`` counts valid cycles from a pass's first bank read
        to its last, inclusive.
-     - planned: testbench run ``workload``
+     - exists: testbench run ``workload`` (``dft_pass_cycles`` 512 at
+       ``LANES = 1``)
    * - R7
      - A core reset cleared the trim outputs without a strobe. A DAC that
        loads on the strobe keeps its old trims, and the next iteration mixes
        two operating points.
      - medium
      - ``trim_update`` is high for one cycle after a core reset ends.
-     - planned: testbench run ``core_reset``, with a DAC model that loads
+     - exists: testbench run ``core_reset``, with a DAC model that loads
        only on the strobe
    * - R8
      - A saturated solve froze all three trims of a sub-DAC. One that needs
@@ -95,8 +97,8 @@ the repository and passes, and "planned" one that is not written yet.
      - Each trim is clamped on its own to ``-511 + d`` to ``511 - d`` with a
        status bit each. Only a singular system leaves a sub-DAC unchanged.
      - exists: model tests ``test_clamp_sets_its_bit`` and
-       ``test_singular_sub_dac_keeps_its_trims``. Planned: testbench run
-       ``solve`` (offset beyond the range, singular sub-DAC)
+       ``test_singular_sub_dac_keeps_its_trims``, and testbench runs
+       ``solve`` and ``clamp`` (trim clamped at the range, singular sub-DAC)
    * - R9
      - Ports with no driver or load in the limits. Sign-off fails such ports
        in each mode, and the first limits named only the functional
@@ -105,7 +107,7 @@ the repository and passes, and "planned" one that is not written yet.
      - The top's limits end with an entry that gives all ports a driver and
        load in all modes. The partition's port entries are in its own
        configuration.
-     - planned: ``signoff run --early`` on both levels in CI
+     - exists: ``signoff run --early`` on both levels in CI
    * - R10
      - Clock H split at the die's midpoint. The west column shifts the row,
        so the arms differ by 50 to 70 um, which is 30 to 44 ps against a
@@ -122,8 +124,8 @@ the repository and passes, and "planned" one that is not written yet.
        count by half, and the size is held by setting ``LANES`` nearest
        22,000 cells per partition and by the outline derived from the
        measured area. The ceilings catch gross growth only.
-     - planned: the run record of the first synthesis, with the cell count
-       and the ``LANES`` chosen
+     - exists: the run record of the first synthesis (``runs/lanes.rst``),
+       with the cell counts and ``LANES = 1``
    * - R12
      - The twiddle macro covered the centre of the partition's south edge,
        where ``clk`` and ``rst_n`` were planned, so no register could be
@@ -132,8 +134,10 @@ the repository and passes, and "planned" one that is not written yet.
      - The bank columns stop about 12 um above the south edge so that a bus
        band runs under them. The twiddle macro keeps R0 with its pins facing
        west, and ``clk`` and ``rst_n`` sit east of it.
-     - planned: ``scripts/check_floorplan.tcl`` (pin sides, macro
-       orientation, port-register distance)
+     - exists: ``scripts/check_floorplan.tcl`` (pin sides, macro
+       orientation, port-register distance). It found 101 ports with their
+       register far from the pin in the first placement, which the flow now
+       fixes
    * - R13
      - Power straps of 0.2 um on M6 and M7. With reserved tracks every
        0.32 um and 0.072 um of spacing for wide wires, a strap can be at most
@@ -152,4 +156,4 @@ the repository and passes, and "planned" one that is not written yet.
      - All LEF pins count, supply pins included, and the outline includes
        the padding.
      - planned: ``scripts/check_rules.tcl`` (no missing padding),
-       ``scripts/check_floorplan.tcl`` (utilization)
+       ``scripts/check_floorplan.tcl`` (utilization with padding, exists)
