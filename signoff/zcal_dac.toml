@@ -83,3 +83,9 @@ load_ff = 10
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# Partition-level bench, for behaviour that the top's ports cannot reach
+[[extra_bench]]
+top = "zcal_dac_tb"
+files = ["tb/zcal_dac_tb.sv"]
+plusargs = ["+test=results", "+test=back_to_back", "+test=errors", "+test=trims"]
