@@ -2,8 +2,8 @@
 
 # The first flops on a port's net, forward from an input or backward from an output, through
 # buffers and inverters and at most one other gate, such as the AND of a synchronous reset.
-# Returns {gates flop} pairs.
-proc port_flops {net forward {depth 0} {gates 0}} {
+# Returns {gates flop cells} lists, where cells are the gates between the pin and the flop.
+proc port_flops {net forward {depth 0} {gates 0} {path {}}} {
   set found {}
   if {$net eq "NULL" || $depth > 4} { return $found }
   foreach iterm [$net getITerms] {
@@ -12,13 +12,13 @@ proc port_flops {net forward {depth 0} {gates 0}} {
     set master [[$inst getMaster] getName]
     set buffer [regexp {^(BUF|INV|HB)} $master]
     if {[regexp {^(SDF|DFF)} $master]} {
-      lappend found [list $gates $inst]
+      lappend found [list $gates $inst $path]
     } elseif {$buffer || $gates == 0} {
       foreach pin [$inst getITerms] {
         set other [$pin getNet]
         if {[$pin getSigType] in {POWER GROUND} || $other eq "NULL" || $other eq $net} continue
         if {[$pin isOutputSignal] != $forward} continue
-        lappend found {*}[port_flops $other $forward [expr {$depth + 1}] [expr {$gates + !$buffer}]]
+        lappend found {*}[port_flops $other $forward [expr {$depth + 1}] [expr {$gates + !$buffer}] [concat $path $inst]]
       }
     }
   }
@@ -39,16 +39,23 @@ proc place_port_registers {skip inset} {
     set found [port_flops [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
     if {[llength $found] == 0} continue
     set nearest [lindex [lsort -integer -index 0 $found] 0 0]
-    set flops [lsort -unique [lmap entry $found {expr {[lindex $entry 0] == $nearest ? [lindex $entry 1] : [continue]}}]]
+    set chains [lmap entry $found {expr {[lindex $entry 0] == $nearest ? [lrange $entry 1 2] : [continue]}}]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[llength $flops] > 8} {
-      set flops [lrange [lsort -command [list closer_to $x $y] $flops] 0 0]
+    if {[llength $chains] > 8} {
+      set chains [lrange [lsort -command [list closer_to $x $y] $chains] 0 0]
     }
     set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
     set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
-    foreach inst $flops {
+
+    # Move the flops with the port buffer and any gate between them
+    set cells {}
+    foreach chain $chains {
+      lassign $chain flop path
+      lappend cells $flop {*}$path
+    }
+    foreach inst [lsort -unique $cells] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       incr moved
@@ -58,8 +65,8 @@ proc place_port_registers {skip inset} {
 }
 
 proc closer_to {x y first second} {
-  lassign [$first getLocation] first_x first_y
-  lassign [$second getLocation] second_x second_y
+  lassign [[lindex $first 0] getLocation] first_x first_y
+  lassign [[lindex $second 0] getLocation] second_x second_y
   set first_distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
   set second_distance [expr {abs($second_x - $x) + abs($second_y - $y)}]
   return [expr {$first_distance < $second_distance ? -1 : $first_distance > $second_distance}]
