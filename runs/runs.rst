@@ -65,6 +65,17 @@ count are not measured before routing.
      - 29,122
      - 11,507
      - `Partition placement <zcal_dac_place.rst>`_
+   * - dac-place-3
+     - ``zcal_dac``
+     - placement
+     - +4.5
+     - 0
+     - -10.2
+     - not run
+     - not run
+     - 29,164
+     - 11,507
+     - `Partition placement <zcal_dac_place.rst>`_
    * - top-place-1
      - ``zcal_top``
      - global placement

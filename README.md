@@ -12,8 +12,8 @@ Figures come from commit `HEAD` of this file's history and the runs named in [ru
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | WNS +5.2 ps (`zcal_dac`), +0.4 ps (`zcal_top`) after placement | runs dac-place-2, top-place-3 |
-| hold at FF, 8 ps uncertainty | met | not closed: no clock tree yet (-10.2 ps ideal, partition) | run dac-place-2 |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | WNS +4.5 ps (`zcal_dac`), +0.4 ps (`zcal_top`) after placement | runs dac-place-3, top-place-3 |
+| hold at FF, 8 ps uncertainty | met | not closed: no clock tree yet (-10.2 ps ideal, partition) | run dac-place-3 |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 28,211 (`zcal_dac`), 35,013 (`zcal_top`) | [runs/lanes.rst](runs/lanes.rst), top synthesis |
