@@ -43,7 +43,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan check, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants` at both levels. It closes with a line of passed and failed steps.
+It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan check, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`; the top's mutants (25 of 30 caught, 26 needed) are one of them.
 
 The flow, by level and stage (outputs in `build/zcal_dac/` and `build/zcal_top/`):
 
@@ -55,7 +55,7 @@ The flow, by level and stage (outputs in `build/zcal_dac/` and `build/zcal_top/`
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the memory models used in simulation |
-| `tb/` | the self-checking testbench of `zcal_top` and the partition-level testbench |
+| `tb/` | the self-checking testbench of `zcal_top` (ten runs) and the partition-level testbench of `zcal_dac` (four runs, listed as its extra bench) |
 | `model/` | the bit-accurate Python model, its tests and the generator of `tests/cases/` |
 | `tests/` | case files and bad inputs for the project's own checks |
 | `flow/` | the Tcl flow library, per-level setup and floorplan, and the SDC of each mode |
@@ -70,7 +70,7 @@ The sign-off command does not measure everything the specification asks for. The
 
 | script | checks | bad input |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | macro columns and orientation, halos, pin sides, utilization, reserved-track obstructions, routing layers, scan flops; at the top the partition row, channels and store block | `tests/cases/bad_floorplan.tcl` |
+| `scripts/check_floorplan.tcl` | macro columns and orientation, halos, pin sides, a register within 10 um of every partition port, utilization, reserved-track obstructions, routing layers, scan flops; at the top the partition row, channels and store block | `tests/cases/bad_floorplan.tcl` |
 | `scripts/reset_xcheck.sh` | no control output of `zcal_top` unknown after both resets and after each alone (Icarus, four-state) | `tests/cases/xcheck_lost_reset.patch` |
 
 Still to be written: the scan shift simulation of every chain, flat timing across the hierarchy, insertion delay and skew, and the manufacturability rule check on the routed databases.
