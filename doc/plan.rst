@@ -183,10 +183,13 @@ Top ``zcal_top``
      - Wrappers of ``fakeram_256x64``: nominal amplitudes and the offset, gain
        and skew sensitivities
    * - ``cmac``
-     - One complex multiply-accumulate, 18-bit operands, 40-bit accumulators
+     - The multiply-accumulate of ``A``, ``b`` and the residual energy,
+       18-bit operands, 40-bit accumulators
    * - ``solver``
-     - Sequenced 3x3 symmetric solve with one multiplier and one divider,
-       trim update and clamp
+     - Sequenced 3x3 symmetric solve with one divider, trim update and clamp
+   * - ``multiplier``
+     - One 18 by 19 bit multiplier in three pipeline slices, which ``cmac``
+       and ``solver`` take in turn
    * - ``bus_pipe``
      - Pipeline registers on ``twd_*``, ``cmd_*`` and ``rsp_*`` in the south
        strip
@@ -199,7 +202,11 @@ partitions at once. Before each pass it writes and commits the pass's trims.
 the store of its kind, and replaces it by the sensitivity when the matching
 "-" result arrives. After the last tone ``cmac`` builds ``A``, ``b`` and the
 residual energy for each of the 32 sub-DACs, ``solver`` computes the updates,
-and the new trims are committed. The order of steps, the repeat of a session
+and the new trims are committed. ``cmac`` and ``solver`` never run at the same
+time, so they share one multiplier, and each complex product is formed as its
+real products in turn. Wider products of the solve are built from 18 by 19 bit
+slices. This keeps about 5,000 cells out of the top, and the solve of 32
+sub-DACs still takes under 25,000 cycles. The order of steps, the repeat of a session
 after a bad record and the end of a run are given in the Interface
 specification, section Calibration run.
 
