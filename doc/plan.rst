@@ -205,8 +205,8 @@ residual energy for each of the 32 sub-DACs, ``solver`` computes the updates,
 and the new trims are committed. ``cmac`` and ``solver`` never run at the same
 time, so they share one multiplier, and each complex product is formed as its
 real products in turn. Wider products of the solve are built from 18 by 19 bit
-slices. This keeps about 5,000 cells out of the top, and the solve of 32
-sub-DACs still takes under 25,000 cycles. The order of steps, the repeat of a session
+slices. This keeps about 5,000 cells out of the top, and the solve is not
+throughput-critical. The order of steps, the repeat of a session
 after a bad record and the end of a run are given in the Interface
 specification, section Calibration run.
 
