@@ -147,13 +147,15 @@ the repository and passes, and "planned" one that is not written yet.
        free tracks, because the layer's width table has no width between
        0.032 and 0.16 um. Lateral current goes on M5 and M8, and the IR
        estimate was redone.
-     - planned: ``scripts/check_rules.tcl`` (no wire on reserved tracks),
-       the sign-off ``ir`` check at both levels
+     - exists: ``scripts/check_rules.py`` (no wire on reserved tracks; on
+       the placed partition so far). Planned: the sign-off ``ir`` check at
+       both levels
    * - R14
      - The LEF lists VDD and VSS as pins, so "five or more pins" covers most
        logic cells, and the area estimate left the padding out.
      - medium
      - All LEF pins count, supply pins included, and the outline includes
        the padding.
-     - planned: ``scripts/check_rules.tcl`` (no missing padding),
+     - exists: ``scripts/check_rules.py`` (no missing padding, 22,564
+       padded cells on the placed partition),
        ``scripts/check_floorplan.tcl`` (utilization with padding, exists)

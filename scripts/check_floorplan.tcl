@@ -116,6 +116,18 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Check the SLVT share of the level's own cells, taps and fill aside
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$counted > 0 ? 100.0 * $slvt / $counted : 0.0}]
+verdict slvt_share [expr {$counted > 0 && $slvt_share <= 32.0}] [format "%.1f%% of %d cells, at most 32%%" $slvt_share $counted]
 set utilization [expr {($padded_area + $macro_area) / $core_area}]
 puts [format "info  cells %.0f um2, with padding %.0f um2, macros %.0f um2, core %.0f um2" \
   $cell_area $padded_area $macro_area $core_area]
