@@ -733,4 +733,4 @@ insertion delay and skew to all flops (``scripts/check_clock.tcl``), the SLVT
 share, the floorplan and scan settings (utilization, channel widths, pin sides,
 macro orientation, port-register distance, chains and routing layers, in
 ``scripts/check_floorplan.tcl``) and the manufacturability rules
-(``scripts/check_rules.tcl``).
+(``scripts/check_rules.py``).
