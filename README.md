@@ -8,7 +8,7 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this file's history and the runs named in [runs/runs.rst](runs/runs.rst). Placement timing is the flow's estimate with ideal clocks.
+Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst), and bench figures come from `signoff run --only lock,design,bench` on the same commit. Placement timing is the flow's estimate with ideal clocks.
 
 | target | limit | measured | from |
 |---|---|---|---|
