@@ -47,8 +47,8 @@ step_fails() {
 
 # Start the function checks of both levels
 for level in zcal_dac zcal_top; do
-  echo "ci: signoff $level lock,design,bench,mutants in the background"
-  signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_$level" \
+  echo "ci: signoff $level lock,design,bench,mutants,coverage in the background"
+  signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j 3 --out "$out/signoff_$level" \
     > "$out/signoff_$level.log" 2>&1 &
   echo $! > "$out/signoff_$level.pid"
 done

@@ -16,6 +16,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | hold at FF, 8 ps uncertainty | met | not closed: no clock tree yet (-10.2 ps ideal, partition) | run dac-place-3 |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
+| RTL coverage, lines and branches | 90% | passed at both levels (partition's own bench alone: 99.4% lines, 97.7% branches) | `signoff run --only coverage` |
 | cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 28,211 (`zcal_dac`), 35,013 (`zcal_top`) | [runs/lanes.rst](runs/lanes.rst), top synthesis |
 | SLVT share per level | at most 32% | 16.4% and 10.7% of placed cells | placement reports |
 | partition utilization | starts at 54% | 54.1% with padding at the floorplan | `scripts/check_floorplan.tcl` |
@@ -43,7 +44,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan check, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`; the top's mutants (25 of 30 caught, 26 needed) are one of them.
+It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan check, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants,coverage` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`; the top's mutants (25 of 30 caught, 26 needed) are one of them.
 
 The flow, by level and stage (outputs in `build/zcal_dac/` and `build/zcal_top/`):
 
