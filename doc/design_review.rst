@@ -115,7 +115,8 @@ the repository and passes, and "planned" one that is not written yet.
      - high
      - The H is split by the partitions' pins, and the skew budget is
        rebalanced with 15 ps of margin.
-     - planned: ``scripts/check_clock.tcl`` on the routed top, at SS and FF
+     - ``scripts/check_clock.tcl`` exists for one level at a time. Planned:
+       its flat form on the routed top, at SS and FF
    * - R11
      - Cell ceilings of 44,000 and 34,000 read as relaxing the estimates of
        22,000 and 17,000.

@@ -75,6 +75,8 @@ step dac_rules env LEVEL=zcal_dac DB=build/zcal_dac/3_place.odb openroad -python
 step bad_rules_input env DB=build/zcal_dac/3_place.odb BAD_DB="$out/bad_reserved.odb" \
   openroad -exit -no_init -threads 1 tests/cases/bad_reserved_wire.tcl
 step_fails dac_rules_bad env LEVEL=zcal_dac DB="$out/bad_reserved.odb" openroad -python -exit scripts/check_rules.py
+step_fails dac_clock_without_tree env LEVEL=zcal_dac DB=build/zcal_dac/3_place.odb CORNER=SS \
+  openroad -exit -no_init -threads 1 scripts/check_clock.tcl
 step dac_early signoff run signoff/zcal_dac.toml --early build/zcal_dac/3_place.odb -j "$threads" \
   --out "$out/early_zcal_dac"
 

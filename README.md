@@ -73,6 +73,7 @@ The sign-off command does not measure everything the specification asks for. The
 |---|---|---|
 | `scripts/check_floorplan.tcl` | macro columns and orientation, halos, pin sides, a register within 10 um of every partition port, utilization, SLVT share, reserved-track obstructions, routing layers, scan flops; at the top the partition row, channels and store block | `tests/cases/bad_floorplan.tcl` |
 | `scripts/check_rules.py` | the manufacturability rules: wire on reserved M6 and M7 tracks, clock trunk segments below the trunk layers, padded cells without a free site on each side; in CI on the placed partition, where only supply stripes and padding can be judged | `tests/cases/bad_reserved_wire.tcl` |
+| `scripts/check_clock.tcl` | insertion delay (600 ps) and skew (100 ps) over every register clock pin of a level, one corner a session; at the top it will need the flat netlist | the placed partition, which has no clock tree |
 | `scripts/reset_xcheck.sh` | no control output of `zcal_top` unknown after both resets and after each alone (Icarus, four-state) | `tests/cases/xcheck_lost_reset.patch` |
 
-Still to be written: the scan shift simulation of every chain, flat timing across the hierarchy, and insertion delay and skew. The rule check has not yet run on a routed database.
+Still to be written: the scan shift simulation of every chain, flat timing across the hierarchy, and the flat form of the clock check. The rule check has not yet run on a routed database.
