@@ -13,19 +13,25 @@ DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib
 
 .DELETE_ON_ERROR:
 .PHONY: all place check FORCE \
-	dac-synth dac-floorplan dac-place dac-views dac-png top-synth top-floorplan top-place top-png
+	dac-synth dac-floorplan dac-place dac-scan dac-cts dac-route dac-final dac-views dac-png dac-final-png \
+	dac-shift top-synth top-floorplan top-place top-png
 
 all: place
 place: dac-place top-place
 
 dac-synth: $(BUILD)/zcal_dac/1_synth.v
 dac-floorplan: $(BUILD)/zcal_dac/2_floorplan.odb
-dac-place: $(BUILD)/zcal_dac/3_place.odb $(DAC_VIEWS) $(DAC_MODELS)
+dac-place: $(BUILD)/zcal_dac/3_place.odb
+dac-scan: $(BUILD)/zcal_dac/3_scan.odb
+dac-cts: $(BUILD)/zcal_dac/4_cts.odb
+dac-route: $(BUILD)/zcal_dac/5_route.odb
+dac-final: $(BUILD)/zcal_dac/6_final.gds
 top-synth: $(BUILD)/zcal_top/1_synth.v
 top-floorplan: $(BUILD)/zcal_top/2_floorplan.odb
 top-place: $(BUILD)/zcal_top/3_place.odb
 dac-views: $(DAC_VIEWS) $(DAC_MODELS)
 dac-png: $(BUILD)/zcal_dac/3_place.png
+dac-final-png: $(BUILD)/zcal_dac/6_final.png
 top-png: $(BUILD)/zcal_top/3_place.png
 
 # Continuous integration: function checks, own checks and the partition through placement
@@ -93,10 +99,57 @@ endef
 $(eval $(call level_rules,zcal_dac,,))
 $(eval $(call level_rules,zcal_top,$(DAC_VIEWS),$(DAC_MODELS)))
 
-# Write the partition's abstract and timing views from its placement, one corner a session
-$(DAC_VIEWS) $(DAC_MODELS) &: $(BUILD)/zcal_dac/3_place.odb flow/lib/views.tcl flow/constraints/zcal_dac_func.sdc
-	$(call run_stage,zcal_dac,4_views_SS,DESIGN=zcal_dac CORNER=SS $(OPENROAD) flow/lib/views.tcl)
-	$(call run_stage,zcal_dac,4_views_FF,DESIGN=zcal_dac CORNER=FF $(OPENROAD) flow/lib/views.tcl)
-	$(call run_stage,zcal_dac,4_views_TT,DESIGN=zcal_dac CORNER=TT $(OPENROAD) flow/lib/views.tcl)
+# Partition back end: scan chains, clock tree, routing and the final layout
+DAC := $(BUILD)/zcal_dac
+BACK_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/reports.tcl flow/lib/corner_reports.tcl \
+	flow/zcal_dac/setup.tcl flow/zcal_dac/clock.tcl flow/constraints/zcal_dac_func.sdc
+
+$(DAC)/3_scan.hash: $(DAC)/3_place.odb flow/lib/kit.tcl flow/lib/common.tcl flow/zcal_dac/setup.tcl flow/lib/stitch.tcl FORCE
+	$(call stamp)
+
+$(DAC)/3_scan.odb $(DAC)/3_scan.v $(DAC)/3_scan_chains.txt &: $(DAC)/3_scan.hash
+	$(call run_stage,zcal_dac,3_scan,DESIGN=zcal_dac $(OPENROAD) flow/lib/stitch.tcl)
+
+$(DAC)/4_cts.hash: $(DAC)/3_scan.odb $(BACK_SCRIPTS) flow/lib/cts.tcl FORCE
+	$(call stamp)
+
+$(DAC)/4_cts.odb: $(DAC)/4_cts.hash
+	$(call run_stage,zcal_dac,4_cts,DESIGN=zcal_dac $(OPENROAD) flow/lib/cts.tcl)
+
+$(DAC)/5_route.hash: $(DAC)/4_cts.odb $(BACK_SCRIPTS) flow/lib/route.tcl FORCE
+	$(call stamp)
+
+$(DAC)/5_route.odb: $(DAC)/5_route.hash
+	$(call run_stage,zcal_dac,5_route,DESIGN=zcal_dac $(OPENROAD) flow/lib/route.tcl)
+
+$(DAC)/6_final.hash: $(DAC)/5_route.odb $(BACK_SCRIPTS) flow/lib/final.tcl FORCE
+	$(call stamp)
+
+$(DAC)/6_final.odb $(DAC)/6_final.def $(DAC)/6_final.v $(DAC)/6_final.spef &: $(DAC)/6_final.hash
+	$(call run_stage,zcal_dac,6_final,DESIGN=zcal_dac $(OPENROAD) flow/lib/final.tcl)
+
+# Stream the GDS with the platform's layer map and cell layouts. The memories have no layout, so they
+# stay as empty cells.
+$(DAC)/6_final.gds: $(DAC)/6_final.def
+	$(call run_stage,zcal_dac,6_klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT)/KLayout/asap7.lyt --output $(DAC)/klayout.lyt \
+	  --lef-files $$(cat $(DAC)/lefs.txt) --reference-dir $(DAC))
+	$(call run_stage,zcal_dac,6_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=zcal_dac -rd in_def=$(DAC)/6_final.def -rd tech_file=$(DAC)/klayout.lyt -rd layer_map= \
+	  -rd "in_files=$(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
+$(DAC)/6_final.png: $(DAC)/6_final.def scripts/layout_png.py
+	python3 scripts/layout_png.py --def $(DAC)/6_final.def --png $@ $$(cat $(DAC)/lefs.txt)
+
+# Write the partition's abstract and timing views from the final layout, one corner a session
+$(DAC_VIEWS) $(DAC_MODELS) &: $(DAC)/6_final.odb $(DAC)/6_final.spef flow/lib/views.tcl flow/constraints/zcal_dac_func.sdc
+	$(call run_stage,zcal_dac,7_views_SS,DESIGN=zcal_dac CORNER=SS $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,zcal_dac,7_views_FF,DESIGN=zcal_dac CORNER=FF $(OPENROAD) flow/lib/views.tcl)
+	$(call run_stage,zcal_dac,7_views_TT,DESIGN=zcal_dac CORNER=TT $(OPENROAD) flow/lib/views.tcl)
+
+# Shift a pattern through every chain of the final netlist
+dac-shift: $(DAC)/6_final.v $(DAC)/3_scan_chains.txt
+	bash scripts/scan_shift.sh $(DAC)/6_final.v $(DAC)/3_scan_chains.txt
 
 FORCE:

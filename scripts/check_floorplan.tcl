@@ -173,7 +173,7 @@ if {$stitched} {
   set driven 0
   for {set index 0} {$index < 19} {incr index} {
     set port [$block findBTerm "scan_out\[$index\]"]
-    if {$port ne "" && [[$port getNet] getITermCount] > 0} { incr driven }
+    if {$port ne "NULL" && $port ne "" && [[$port getNet] getITermCount] > 0} { incr driven }
   }
   verdict chains [expr {$driven >= $chains}] "$driven scan outputs driven, $chains expected"
 } else {

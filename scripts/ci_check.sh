@@ -64,7 +64,7 @@ patch -s -d "$out/lost_reset" -p1 < tests/cases/xcheck_lost_reset.patch
 step_fails reset_xcheck_lost_reset scripts/reset_xcheck.sh "$out/lost_reset/rtl"
 
 # Partition through placement, then its floorplan and early sign-off checks
-step dac_place make dac-place dac-views dac-png THREADS="$threads"
+step dac_place make dac-place dac-png THREADS="$threads"
 step dac_floorplan env LEVEL=zcal_dac DB=build/zcal_dac/3_place.odb \
   openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 step bad_floorplan_input env DB=build/zcal_dac/3_place.odb BAD_DB="$out/bad_floorplan.odb" \

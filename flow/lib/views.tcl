@@ -1,17 +1,18 @@
-# Abstract and timing views of a placed partition, one corner a session
+# Abstract and timing views of the routed partition, one corner a session
 
 source flow/lib/common.tcl
 set corner $::env(CORNER)
 
-# Read the placed partition at one corner
-read_db $out/3_place.odb
+# Read the final partition and its extracted parasitics at one corner
+read_db $out/6_final.odb
 foreach lib [concat [kit_libs $corner] $macro_libs] {
   read_liberty $lib
 }
+read_spef $out/6_final.spef
 set ::timing_model_view 1
+set ::clock_tree_built 1
 read_sdc flow/constraints/${design}_func.sdc
-source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Write the timing model and, once, the abstract
 set view_corner [string tolower $corner]

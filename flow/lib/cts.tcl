@@ -1,0 +1,107 @@
+# Clock tree and timing repair
+
+source flow/lib/common.tcl
+source flow/lib/reports.tcl
+source flow/lib/corner_reports.tcl
+source flow/$design/clock.tcl
+
+# Read the stitched placement, both corners and the constraints
+read_db $out/3_scan.odb
+read_timing_views
+read_strict_sdc flow/constraints/${design}_func.sdc
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $route_layers -clock $trunk_layers
+report_stage cts_start
+
+# Estimate clock wires on M5, where the trunk runs. The platform's clock estimate is almost three times
+# the resistance of M5 and would push the tree builder to short, heavily buffered branches.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the memories' clock pins off the net. The tree builder would give them a macro tree of their own,
+# clocked well ahead of the flops, so they are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $memory_clock_pins || [$iterm getNet] eq "NULL"} continue
+    lappend memory_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $memory_pins] memory clock pins set aside"
+
+# Build the tree: a buffered trunk from the pin to the centre, an H to the quadrants, then leaf clusters
+puts "cts: [apply_padding] masters padded"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -distance_between_buffers $trunk_buffer_distance \
+  -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter \
+  -apply_ndr $clock_ndr -dont_use_dummy_load
+
+# Hang each memory clock pin on the nearest leaf net of the ungated register tree, which the tree builder
+# names after clk_regs. The leaves of the clock gates' trees would gate the memories too.
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_clk_regs$} [$net getName]]} {
+    lappend leaves [list $net [driver_location $net]]
+  }
+}
+foreach item $memory_pins {
+  lassign $item iterm net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf leaf_net location
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Legalize the tree
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_tree
+
+# Source the constraints again, so that the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_strict_sdc flow/constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts_budgets
+
+# Repair setup, then hold at both corners with a margin. Hold is also repaired with the test controls
+# free, so that the chains' shift paths get their buffers.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+foreach port $test_controls {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+foreach port $test_controls {
+  set_case_analysis 0 [get_ports $port]
+}
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage cts
+report_corners $out/reports cts
+
+write_db $out/4_cts.odb
