@@ -76,6 +76,28 @@ count are not measured before routing.
      - 29,164
      - 11,507
      - `Partition placement <zcal_dac_place.rst>`_
+   * - dac-cts-2
+     - ``zcal_dac``
+     - clock tree
+     - +10.0
+     - 0
+     - +9.9
+     -
+     -
+     - 34,837
+     - 11,507
+     - `Partition back end <zcal_dac_backend.rst>`_
+   * - dac-route-2
+     - ``zcal_dac``
+     - detailed route, then fill failed
+     - -8.9 (global route)
+     - -8.9
+     - +10.0
+     - 0
+     - 0
+     -
+     - 11,507
+     - `Partition back end <zcal_dac_backend.rst>`_
    * - top-place-1
      - ``zcal_top``
      - global placement

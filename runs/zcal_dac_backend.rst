@@ -1,0 +1,85 @@
+Partition back end
+==================
+
+The partition's back end was taken from the placement of dac-place-3 through
+scan stitching, the clock tree and routing. Detailed routing reached zero
+violations once, but the final stages have not yet completed, so there is no
+final database, GDS or views, and the sign-off command has not run on the
+partition's layout.
+
+Scan chains
+-----------
+
+Four chains on ``clk`` run from ``scan_in[3:0]`` to ``scan_out[3:0]`` over all
+3,972 scan flops, 993 per chain. Each chain covers one vertical strip of the
+core, going up the strip's western half and down its eastern half. The
+shift simulation passes on all four chains of the stitched netlist and of the
+netlist after the clock tree (256 bits each). On a chain broken by feeding one
+flop from its own output it reports ``FAIL chain 1, 0 of 256 bits wrong, 256
+unknown``.
+
+The chain ends are not at the pins. The floorplan check on the stitched
+database gives::
+
+  FAIL  port_registers: 7 ports without a register within 10 um, worst 80.2 um
+
+The stitching must start and end each chain on a flop next to its pin.
+
+Clock tree
+----------
+
+The first tree (dac-cts-1) hung the SRAM clock pins on leaves that the leaf
+net pattern matched, which included the clock gates' gated trees. The pattern
+now takes only the ungated register tree's leaves (dac-cts-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (dac-cts-2)
+     - SS
+     - FF
+     - plan
+   * - flop insertion delay, ps
+     - 273 to 370
+     - 163 to 256
+     - 200 in the partition
+   * - skew over all flops, ps
+     - 97.1
+     - 92.3
+     - 35 in the partition, 100 overall
+   * - setup WNS after repair, ps
+     - +10.0
+     - +282.7
+     -
+   * - hold WNS after repair, ps
+     - +14.2
+     - +9.9
+     -
+
+The insertion and skew figures are from ``scripts/check_clock.tcl`` on
+placement estimates, one corner a session. The clock gates sit on a separate
+tree whose branches the tree builder balances only coarsely, so the gated
+accumulators arrive last. Hold repair added 3,605 buffers for 2,361
+endpoints, mostly on the chains and at the input ports. Both the insertion
+delay and the skew miss the partition's budgets, and the sign-off check of
+port-register skew (30 ps on ASAP7) is likely to fail.
+
+Routing
+-------
+
+Global routing on M2 to M6 ran with no overflow (M2 45% and M3 46% used).
+Setup read -33.5 ps before the incremental repair and -8.9 ps after it, on
+one path from ``bank_read_address[5]_reg`` to ``sts_busy_reg``. Detailed
+routing took about 70 minutes on 4 threads and went from 5,417 violations to
+0 in six passes, with no antenna violation. The filler step then stopped::
+
+  [ERROR DPL-0050] No fillers found for RVTN.
+
+Each threshold flavour's rows need their own filler cells. The list was
+fixed, and the routed database is now written before fill, but that routed
+database was lost and the rerun had not finished.
+
+.. image:: images/zcal_dac_cts.png
+   :width: 400
+
+The picture shows the partition after the clock tree (dac-cts-2).
