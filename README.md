@@ -4,7 +4,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Placed zcal_top](runs/images/zcal_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size and meet setup at SS on placement parasitics. Clock trees, routing, GDS and the full sign-off run are open.
+The design is **not signed off**. Both levels are synthesized and placed at full size and meet setup at SS on placement parasitics. The partition has scan chains and a clock tree, and its routing reached zero violations once, but its final layout, GDS and views are not built yet. The top's back end and the full sign-off run are open.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | WNS +4.5 ps (`zcal_dac`), +0.4 ps (`zcal_top`) after placement | runs dac-place-3, top-place-3 |
-| hold at FF, 8 ps uncertainty | met | not closed: no clock tree yet (-10.2 ps ideal, partition) | run dac-place-3 |
+| hold at FF, 8 ps uncertainty | met | partition after its clock tree: +9.9 ps (placement estimates); top not built | run dac-cts-2 |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | passed at both levels (partition's own bench alone: 99.4% lines, 97.7% branches) | `signoff run --only coverage` |
@@ -21,7 +21,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | SLVT share per level | at most 32% | 16.4% and 10.7% of placed cells | placement reports |
 | partition utilization | starts at 54% | 54.1% with padding at the floorplan | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay and skew | 600 ps and 100 ps | not measured | |
+| insertion delay and skew | 600 ps and 100 ps overall; 200 ps and 35 ps planned inside a partition | partition alone: 370 ps and 97 ps at SS, 256 ps and 92 ps at FF (placement estimates), over its own budget | run dac-cts-2, `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | not measured | |
 | manufacturability rule check | zero counts | not run (needs the routed database) | |
 | DRC and LVS | kit decks | not run | |
