@@ -23,7 +23,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
 | insertion delay and skew | 600 ps and 100 ps overall; 200 ps and 35 ps planned inside a partition | partition alone: 370 ps and 97 ps at SS, 256 ps and 92 ps at FF (placement estimates), over its own budget | run dac-cts-2, `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | not measured | |
-| manufacturability rule check | zero counts | not run (needs the routed database) | |
+| manufacturability rule check | zero counts | zero on the placed partition (supply stripes and padding of 22,564 cells); no routed database checked yet | `scripts/check_rules.py` in `make check` |
 | DRC and LVS | kit decks | not run | |
 
 ## Using the repository
