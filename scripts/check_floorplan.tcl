@@ -52,9 +52,9 @@ proc edge_of_port {bterm} {
 
 # Distance from a port at (x, y) to the nearest flop on its net, through up to four stages of
 # gates; -1 when there is none
-proc register_distance {net x y forward {depth 0}} {
+proc register_distance {net x y forward {depth 0} {hops 0}} {
   set best -1
-  if {$net eq "NULL" || $depth > 4} { return $best }
+  if {$net eq "NULL" || $depth > 4 || $hops > 40} { return $best }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] == $forward} continue
     set inst [$iterm getInst]
@@ -63,10 +63,12 @@ proc register_distance {net x y forward {depth 0}} {
       lassign [$inst getLocation] cell_x cell_y
       set distance [expr {hypot([um [expr {$cell_x - $x}]], [um [expr {$cell_y - $y}]])}]
     } else {
+      # Hold and repair buffers in front of the register count as wire, not logic
       set distance -1
+      set step [expr {[regexp {^(BUF|HB)} $master] ? 0 : 1}]
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] != $forward || [$pin getNet] eq "NULL" || [$pin getSigType] in {POWER GROUND}} continue
-        set found [register_distance [$pin getNet] $x $y $forward [expr {$depth + 1}]]
+        set found [register_distance [$pin getNet] $x $y $forward [expr {$depth + $step}] [expr {$hops + 1}]]
         if {$found >= 0 && ($distance < 0 || $found < $distance)} { set distance $found }
       }
     }

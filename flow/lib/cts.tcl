@@ -20,16 +20,25 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Take the memories' clock pins off the net. The tree builder would give them a macro tree of their own,
 # clocked well ahead of the flops, so they are hung on the register tree once it is built.
 set block [ord::get_db_block]
+# The partitions' clock pins are set aside too, for the trunk.
 set memory_pins {}
+set block_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set partition [expr {[[$inst getMaster] getName] in $hard_blocks}]
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni $memory_clock_pins || [$iterm getNet] eq "NULL"} continue
-    lappend memory_pins [list $iterm [$iterm getNet]]
+    if {[$iterm getNet] eq "NULL"} continue
+    if {$partition && [[$iterm getMTerm] getName] eq "clk"} {
+      lappend block_clock_pins [list $iterm [$iterm getNet]]
+    } elseif {!$partition && [[$iterm getMTerm] getName] in $memory_clock_pins} {
+      lappend memory_pins [list $iterm [$iterm getNet]]
+    } else {
+      continue
+    }
     $iterm disconnect
   }
 }
-puts "cts: [llength $memory_pins] memory clock pins set aside"
+puts "cts: [llength $memory_pins] memory clock pins and [llength $block_clock_pins] partition clock pins set aside"
 
 # Build the tree: a buffered trunk from the pin to the centre, an H to the quadrants, then leaf clusters
 puts "cts: [apply_padding] masters padded"
@@ -39,43 +48,68 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $sink_cluster_diameter \
   -apply_ndr $clock_ndr -dont_use_dummy_load
 
-# Hang each memory clock pin on the nearest leaf net of the ungated register tree, which the tree builder
-# names after clk_regs. The leaves of the clock gates' trees would gate the memories too.
-proc driver_location {net} {
+# Give each memory its own buffer beside its clock pins, driven from the parent of the nearest leaf of the
+# ungated register tree (named after clk_regs). The memory is then at the leaf level of the tree, and its
+# 50 fF of clock pins load no leaf net. The leaves of the clock gates' trees would gate the memories too.
+proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return $iterm
     }
   }
-  return {}
+  return NULL
 }
 set leaves {}
 foreach net [$block getNets] {
   if {[regexp {^clknet_leaf_[0-9]+_clk_regs$} [$net getName]]} {
-    lappend leaves [list $net [driver_location $net]]
+    set driver [[driver_iterm $net] getInst]
+    lappend leaves [list $driver [$driver getLocation]]
   }
 }
+set memories [dict create]
 foreach item $memory_pins {
-  lassign $item iterm net
-  lassign [$iterm getAvgXY] found x y
+  dict lappend memories [[lindex $item 0] getInst] [lindex $item 0]
+}
+dict for {memory iterms} $memories {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign $leaf leaf_net location
+    lassign $leaf driver location
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf_net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+  }
+  set name clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$memory getName] _]
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $parent }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s (%s) from %s, %.1f um from the leaf it mirrors" [$memory getName] \
+    $name [[$best getMaster] getName] [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Legalize the tree
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# Build the level's own trunk to its partitions
+if {[llength $block_clock_pins]} {
+  source flow/$design/trunk.tcl
+}
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree

@@ -6,44 +6,108 @@ read_db $out/3_place.odb
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Collect the scan flops with their cell centres
-set flops {}
+# Trace a clock pin back through clock gates and buffers to its clock port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} break
+    set next "NULL"
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {CLK A}} { set next [$pin getNet] }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Collect the scan flops with their cell centres, by clock
+set flops_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  set clock [clock_port [$inst findITerm CLK]]
+  dict lappend flops_of $clock [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
 }
-set chain_count [llength [ports_matching scan_in*]]
-if {$chain_count != [llength [ports_matching scan_out*]] || $chain_count == 0} {
-  error "stitch: scan_in and scan_out do not pair up"
+dict for {clock members} $flops_of {
+  puts "stitch: [llength $members] scan flops on '$clock'"
 }
-puts "stitch: [llength $flops] scan flops in $chain_count chains"
+if {[dict exists $flops_of ""]} {
+  error "stitch: [llength [dict get $flops_of {}]] scan flops without a clock port"
+}
 
-# Split the flops into vertical strips of equal count, west to east, one chain each. Inside a strip the
-# chain climbs the western half and comes down the eastern half in bands of eight rows, so both of
-# its ends lie near the south edge, where the scan pins are.
+# Start and end each chain on the flop of its clock nearest its scan pin, so that every scan port has a
+# register beside it like any other port. A synchronizer's first stage never ends a chain.
+proc pin_centre {port} {
+  set box [[lindex [$port getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc take_nearest {clock port} {
+  global flops_of
+  set flops [dict get $flops_of $clock]
+  lassign [pin_centre $port] px py
+  set best -1
+  set best_distance 1e12
+  set index 0
+  foreach flop $flops {
+    lassign $flop x y inst
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance && ![string match *first_q_reg* [$inst getName]]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  dict set flops_of $clock [lreplace $flops $best $best]
+  return [lindex $flops $best 2]
+}
+set heads [dict create]
+set tails [dict create]
+dict for {chain clock} $scan_chains {
+  dict set heads $chain [take_nearest $clock [$block findBTerm "scan_in\[$chain\]"]]
+  dict set tails $chain [take_nearest $clock [$block findBTerm "scan_out\[$chain\]"]]
+}
+
+# Split each clock's flops into vertical strips of equal count, west to east, one chain each. Inside a
+# strip the chain climbs the western half and comes down the eastern half in bands of eight rows, so
+# both of its ends lie near the south edge, where the scan pins are.
 set band [expr {round(8 * 0.27 * $units)}]
 set core [$block getCoreArea]
-set by_x [lsort -integer -index 0 $flops]
-set per_chain [expr {int(ceil(double([llength $by_x]) / $chain_count))}]
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set strip [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
-  set keyed {}
-  foreach flop $strip {
-    lassign $flop x y inst
-    set row [expr {($y - [$core yMin]) / $band}]
-    set rising [expr {$x < $middle}]
-    set height [expr {$rising ? $row : 100000 - $row}]
-    set across [expr {$row % 2 == $rising ? $x : -$x}]
-    lappend keyed [list [expr {1 - $rising}] $height $across $inst]
+set chains [dict create]
+foreach clock [lsort -unique [dict values $scan_chains]] {
+  set own [lsort -integer [dict keys [dict filter $scan_chains value $clock]]]
+  set by_x [lsort -integer -index 0 [dict get $flops_of $clock]]
+  set per_chain [expr {int(ceil(double([llength $by_x]) / [llength $own]))}]
+  foreach chain $own strip_index [lsearch -all $own *] {
+    set strip [lrange $by_x [expr {$strip_index * $per_chain}] [expr {($strip_index + 1) * $per_chain - 1}]]
+    set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
+    set keyed {}
+    foreach flop $strip {
+      lassign $flop x y inst
+      set row [expr {($y - [$core yMin]) / $band}]
+      set rising [expr {$x < $middle}]
+      set height [expr {$rising ? $row : 100000 - $row}]
+      set across [expr {$row % 2 == $rising ? $x : -$x}]
+      lappend keyed [list [expr {1 - $rising}] $height $across $inst]
+    }
+    set ordered [lsort -integer -index 2 $keyed]
+    set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
+    dict set chains $chain [concat [dict get $heads $chain] [lmap item $ordered {lindex $item 3}] [dict get $tails $chain]]
   }
-  set ordered [lsort -integer -index 2 $keyed]
-  set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -index 0 $ordered]
-  lappend chains [lmap item $ordered {lindex $item 3}]
 }
+foreach clock [dict keys $flops_of] {
+  if {$clock ni [dict values $scan_chains]} {
+    error "stitch: no chain for the [llength [dict get $flops_of $clock]] scan flops on '$clock'"
+  }
+}
+puts "stitch: [dict size $chains] chains"
 
 # Return the net on an instance pin, creating one when the pin is open
 proc pin_net {inst pin} {
@@ -76,8 +140,7 @@ proc port_buffer {name port chain_net input_side} {
 # Stitch each chain: scan_in through its flops, every flop fed from the previous flop's QN, to scan_out
 set tie_cells {}
 set chain_file [open $out/3_scan_chains.txt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $chains $chain]
+dict for {chain members} $chains {
 
   # Drive the first flop from scan_in through a port buffer
   set in_port [$block findBTerm "scan_in\[$chain\]"]

@@ -33,6 +33,9 @@ set grid_pin_layer M6
 
 # Placement
 set unstitched_ports {scan_out*}
+
+# Scan chains: scan_in and scan_out index, clock
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set test_controls {scan_en test_mode}
 set signal_layers M2-M6
 set clock_layers M4-M6
