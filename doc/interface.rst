@@ -49,9 +49,12 @@ follows.
        rises again within 8 ``pclk`` cycles if ``STATUS.DONE`` and
        ``IRQ_ENABLE`` are still set.
    * - APB access in flight when ``rst_n`` falls
-     - The access completes with ``apb_slverr`` within 8 ``pclk`` cycles. A
-       write may or may not have taken effect, and the reset clears it in
-       either case.
+     - The access completes with ``apb_slverr`` within 8 ``pclk`` cycles.
+       The access never takes effect, however short the reset. This holds
+       when ``rst_n`` falls at least 2 ``pclk`` cycles before the edge at
+       which ``apb_ready`` would rise. An access that the core domain had
+       already answered can still end normally within those 2 cycles, and
+       the reset then clears what its write did.
    * - APB access in flight when ``presetn`` falls
      - The access is abandoned. A write that had reached the core domain
        before the reset takes effect, otherwise it does not. Both outcomes
@@ -165,7 +168,7 @@ effect and is not refused.
      - RO
      - see fields
      - [2:0] ``LANES`` (correlator lanes per partition), [7:4] number of
-       DACs (4), [15:8] register map version (1)
+       DACs (4), [15:8] register map version (2)
    * - 0x004
      - ``CONTROL``
      - WO
@@ -186,10 +189,12 @@ effect and is not refused.
        [1] ``DONE`` (W1C): a run has ended. [2] ``CONVERGED``: the last run
        ended below the threshold. [3] ``LIMIT``: the last run ended at the
        iteration limit. [4] ``SINGULAR``: some sub-DAC was singular in the
-       last iteration. [5] ``CLAMPED``: some trim was clamped in the last
-       iteration. [11:8]
-       ``DAC_ERROR``: ``sts_error`` of each partition. [23:16]
-       ``ITERATIONS``: iterations completed in the last run.
+       last iteration. [5] ``CLAMPED``: some bit of ``CLAMP_N`` is set.
+       [6] ``ABORTED``: the last run or measurement was aborted.
+       [11:8] ``DAC_ERROR``: ``sts_error`` of each partition. [15:12]
+       ``ABORT_DAC``: bit ``N`` set for each partition named by the abort
+       (see Abort). [23:16] ``ITERATIONS``: iterations completed in the last
+       run.
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -238,7 +243,8 @@ effect and is not refused.
      - RO
      - 0
      - [23:0] bit ``t`` set when trim ``t`` of DAC ``N`` was clamped in the
-       last iteration
+       last iteration, or by the run-start clamp while no iteration of the
+       run has completed
    * - 0x060
      - ``SINGULAR``
      - RO
@@ -266,6 +272,14 @@ effect and is not refused.
      - RO, refused during a run
      - 0
      - bits 63:32 of the store word at ``MEAS_ADDR``
+   * - 0x074
+     - ``LIMITS``
+     - RW, refused during a run
+     - 0x0003_FFFF
+     - [15:0] ``PASS_TIME``: the longest time one pass may take from its
+       ``START`` to the last result beat of every partition, in units of
+       1,024 cycles (0 refused). [19:16] ``REPEAT_LIMIT``: tone session
+       repeats allowed per tone and iteration (0 to 15).
    * - 0x100 + 4(24N + t)
      - ``TRIM_N_t``
      - RW, write refused during a run
@@ -293,9 +307,17 @@ Calibration run
 ~~~~~~~~~~~~~~~
 
 Writing ``CONTROL.RUN`` starts a run. ``STATUS.BUSY`` rises at once,
-``DONE``, ``CONVERGED``, ``LIMIT``, ``REPEATS`` and ``ITERATIONS`` clear, and
-the run proceeds as below. The trims at the start are the ``TRIM_N_t``
-registers.
+``DONE``, ``CONVERGED``, ``LIMIT``, ``ABORTED``, ``ABORT_DAC``, ``REPEATS``
+and ``ITERATIONS`` clear, and the run proceeds as below.
+
+The run first clamps every ``TRIM_N_t`` register to ``-511 + d`` to
+``511 - d``, with ``d = 2^D`` from ``CONFIG``. The clamped values replace the
+register values. In ``CLAMP_N`` the bit of each trim that the clamp changed
+is set and every other bit is cleared, while ``SINGULAR`` and ``RESIDUAL_N``
+are kept. All 96 trims are then sent to the partitions and committed, so
+each ``trimN_update`` pulses once before the first tone session. These are
+the run's trims at the start, and no perturbed trim of the run reaches the
+10-bit limits.
 
 Each iteration measures every tone ``t`` from 0 to ``NUM_TONES - 1`` in one
 tone session:
@@ -311,12 +333,16 @@ tone session:
    kind ``k`` of sub-DAC ``p`` become ``sat_10(trim + s_p d)`` or
    ``sat_10(trim - s_p d)``, with ``s_p = +1`` for even and ``-1`` for odd
    ``p``, and the other kinds keep the current trims. Each pass then runs
-   with ``SETTLE`` and ``AVG_SHIFT`` from ``CONFIG``.
+   with ``SETTLE`` and ``AVG_SHIFT`` from ``CONFIG``. The ``START`` of the
+   nominal pass, which is the first of the session, has ``cmd_arg[12]`` set
+   (new tone session), and the other six have it clear. A repeated session
+   starts the same way.
 4. After the last pass, wait for all results, then lower ``tone_enable``.
-   If any partition reported a bad record during the session, the
-   session is repeated from step 1 (at most 3 times per tone and
-   iteration, each counted in ``REPEATS``). After the third repeat the run
-   goes on with the results it has. The sequencer never clears the
+   If any partition reported a bad pass during the session (bit 4 of the
+   status beat), the session is repeated from step 1, at most
+   ``REPEAT_LIMIT`` times per tone and iteration, and each repeat is
+   counted in ``REPEATS``. A session that is still bad after the last
+   allowed repeat aborts the run. The sequencer never clears the
    partitions' error flags, so ``DAC_ERROR`` stays set until
    ``CONTROL.CLEAR_ERRORS``.
 
@@ -331,11 +357,54 @@ cases. ``BUSY`` falls, ``DONE`` rises and ``irq`` follows if enabled.
 
 ``CONTROL.MEASURE`` runs only the nominal pass of each tone, with the
 current trims, stores it, and ends with ``DONE`` without a solve. It clears
-``ITERATIONS`` and ``REPEATS`` like a run and leaves ``RESIDUAL_N``,
-``CLAMP_N`` and ``SINGULAR`` unchanged.
+the status bits like a run, but it does not clamp or commit the trims at its
+start, and leaves ``RESIDUAL_N``, ``CLAMP_N`` and ``SINGULAR`` unchanged. It
+is repeated and aborted like a run.
 ``CONTROL.COMMIT_TRIMS`` sends all 96 trim registers and commits them.
 ``CONTROL.LOAD_TWIDDLE`` writes the twiddles of tone ``TEST.TONE`` at
 once; a partition whose ``sts_busy`` is high drops the writes and flags them.
+
+Abort
+~~~~~
+
+A run or a measurement aborts when a pass times out, or when a tone session
+is still bad after ``REPEAT_LIMIT`` repeats. A pass times out when the
+sequencer has not gathered the results of all four partitions
+``1024 PASS_TIME`` cycles after it sent the pass's ``START``. The abort
+begins within 8 cycles of that time, so a pass that ends at the limit may
+still abort.
+
+On an abort the sequencer sends ``CANCEL`` to all four partitions and lowers
+``tone_enable``. It then sends the run's current trims to every partition
+and commits them. These are the trims of the iteration in progress, without
+perturbation, because the update of an aborted iteration is never applied.
+``BUSY`` then falls, ``DONE`` and ``ABORTED`` rise, and ``irq`` follows if
+enabled. ``CONVERGED`` and ``LIMIT`` stay clear, and ``ITERATIONS`` counts
+the iterations completed before the abort. The store keeps what the passes
+before the abort wrote, and the words of the tone in progress may be
+partly written.
+
+``ABORT_DAC`` names the partitions behind the abort. The sequencer reads the
+results of a pass in DAC order, one partition at a time, so a partition that
+had not yet been asked is not named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abort
+     - ``ABORT_DAC`` bits set
+   * - time-out while the sequencer waits for the end of the pass's
+       averaging
+     - every partition whose ``sts_done`` is low
+   * - time-out while the sequencer waits for the answer to a ``READ``
+     - the partition read
+   * - time-out at any other point of the pass
+     - all four
+   * - session still bad after the last allowed repeat
+     - every partition that reported a bad pass in that session
+
+With ``LIMITS`` at its reset value a pass may take 65,535 x 1,024 cycles
+(61 ms in mode ``func``) before it times out.
 
 Measurement store
 ~~~~~~~~~~~~~~~~~
@@ -472,6 +541,24 @@ valid cycles of a long record after the 128th are ignored until the next
 marks every pass that is settling, averaging or correlating at that time as
 bad.
 
+The stream is locked to the DAC's samples. Every cycle stands for the next
+four samples in time, whether ``obs_valid`` is high or not, so a cycle with
+``obs_valid`` low loses its samples and does not delay the tone. A record
+start must therefore come a whole multiple of 128 cycles after the previous
+record start, counting every cycle. The partition counts the cycles from each
+record start modulo 128, with or without a pass in flight. A record start at
+a count other than 0 is a phase slip. It sets the ``SLIP`` flag and marks
+every pass that is settling, averaging or correlating at that time as bad, as
+a short record does. The first record start after reset, and the first one
+captured after an accepted ``START`` with ``cmd_arg[12]`` set, only set the
+reference and are never a slip. A record start captured at the same edge as
+that ``START`` still belongs to the old session: it is checked against the old
+reference, and the next record start sets the new one.
+
+The partition also keeps a session slip bit, which every slip sets. Reset
+and an accepted ``START`` with ``cmd_arg[12]`` set clear it, and the clear
+wins over a slip captured at the same edge as that ``START``.
+
 Bank ``j`` holds sample ``4k + j`` at address ``k``. The valid cycle captured
 at edge ``e`` is read from the banks at edge ``e + 1`` and written back at
 edge ``e + 4``.
@@ -507,10 +594,12 @@ that is refused has no effect but to set the ``REFUSED`` flag.
        ``COMMIT_IN_PASS`` and marks that pass bad.
    * - 3
      - ``START``
-     - [4:0] ``S``, [11:8] ``settle``
+     - [4:0] ``S``, [11:8] ``settle``, [12] new tone session
      - requests one pass: discard ``settle`` whole records, then average
        ``2^S`` records, then correlate them. Refused while an earlier
-       ``START`` has not finished averaging, or for ``S`` above 16.
+       ``START`` has not finished averaging, or for ``S`` above 16. With
+       [12] set it also clears the phase reference and the session slip
+       bit.
    * - 4
      - ``READ``
      -
@@ -521,7 +610,12 @@ that is refused has no effect but to set the ``REFUSED`` flag.
      - ``CLEAR``
      -
      - clears the error flags
-   * - 6 to 15
+   * - 6
+     - ``CANCEL``
+     -
+     - abandons every pass in flight, an unanswered ``READ`` and the
+       contents of the result buffer (see below)
+   * - 7 to 15
      -
      -
      - refused
@@ -554,6 +648,17 @@ A pass goes through these phases.
 correlator read to its last, inclusive. It is ``512 / LANES`` for a pass of
 well-formed records.
 
+A ``CANCEL`` captured at edge ``e`` abandons every accepted pass, whether it
+is settling, averaging, waiting for the correlator, correlating or waiting
+for the result buffer. It also abandons an unanswered ``READ`` and empties
+the result buffer. From edge ``e + 1`` ``sts_busy`` and ``rsp_valid`` are low
+and ``sts_done`` is high, and no further beat of an abandoned answer is sent.
+The error flags, the trims, the phase reference and the session slip bit are
+kept. The next ``START`` is accepted as from idle, and its pass uses the half
+that the last accepted ``START`` did not use, as usual. A ``CANCEL`` while no
+pass is in flight, no ``READ`` is unanswered and the result buffer is empty
+has no effect.
+
 Results
 ~~~~~~~
 
@@ -566,8 +671,10 @@ The answer to ``READ`` is 25 beats, one per cycle with ``rsp_valid`` high.
      - ``rsp_data``
    * - 0
      - pass status: [0] short record, [1] long record, [2] commit during
-       the pass, [3] twiddle write dropped, [4] bad (any of 0 to 3),
-       [9:5] ``S``, [19:10] ``PASS_CYCLES``
+       the pass, [3] twiddle write dropped, [4] bad (any of 0 to 3 and 20),
+       [9:5] ``S``, [19:10] ``PASS_CYCLES``, [20] ``SLIP``: a slip marked
+       the pass, or the session slip bit was set when its results were
+       copied (a slip captured in the cycle of the copy counts)
    * - ``1 + 3p + c``
      - accumulator ``c`` (0 I, 1 Q, 2 DC) of sub-DAC ``p``, 40-bit
 
@@ -583,16 +690,16 @@ Status
      - meaning
    * - ``sts_busy``
      - high from the edge after a ``START`` is accepted until the results of
-       every accepted pass are in the result buffer
+       every accepted pass are in the result buffer, or until a ``CANCEL``
    * - ``sts_done``
      - low from the edge after a ``START`` is accepted until the last
-       write-back of that pass's last averaged record, high otherwise
-       (high after reset)
+       write-back of that pass's last averaged record, or until a
+       ``CANCEL``, high otherwise (high after reset)
    * - ``sts_error``
      - high while any error flag is set
 
 The error flags are ``SHORT``, ``LONG``, ``COMMIT_IN_PASS``,
-``TWIDDLE_DROPPED`` and ``REFUSED``. Each is set by its event and cleared
+``TWIDDLE_DROPPED``, ``SLIP`` and ``REFUSED``. Each is set by its event and cleared
 only by ``CLEAR`` or reset.
 
 Twiddle writes
@@ -632,3 +739,26 @@ Requests that meet
        half, but a pass after that waits for the held half
    * - ``CLEAR`` in the same cycle as an error event
      - the event's flag is set
+   * - ``START`` with ``cmd_arg[12]`` set, captured at the same edge as a
+       record start
+     - the record start belongs to the old session and can be a slip. The
+       next record start sets the new reference.
+   * - a slip in the cycle in which a pass's results are copied
+     - bit 20 of that pass's status is set
+   * - ``CANCEL`` captured at the same edge as a record start
+     - no pass counts the record. The record start is still checked for a
+       short or long record and a slip, and the cycle count restarts.
+   * - ``CANCEL`` in the cycle after an accepted ``START``
+     - the new pass is abandoned. A new tone session that the ``START``
+       began stays begun.
+   * - ``START`` in the cycle after ``CANCEL``
+     - accepted unless ``S`` is above 16
+   * - ``CANCEL`` while the 25 beats of an answer are being sent
+     - the beats stop at edge ``e + 1``. A later ``READ`` is answered by the
+       next pass.
+   * - ``CANCEL`` in the cycle in which a pass's results are copied
+     - the results are discarded and the buffer is empty
+   * - ``CANCEL`` in the same cycle as an error event
+     - the event's flag is set
+   * - ``CANCEL`` while idle
+     - no effect

@@ -56,7 +56,8 @@ def start_trims():
         generator = random.Random(0x7121 + dac)
         trims.append([generator.randint(-40, 40) for _ in range(model.TRIMS)])
 
-    # Start one trim just inside the clamp range and one outside it
+    # Start one trim just inside the clamp range and one outside it, which
+    # the run clamps at its start
     dac, subdac = OFFSET_AT_RAIL
     trims[dac][model.trim_index(0, subdac)] = 505
     dac, subdac = GAIN_PAST_RAIL
@@ -103,7 +104,11 @@ def measure_case(dacs):
 
 
 def solve_case(dacs):
-    trims = start_trims()
+    registers = start_trims()
+
+    # Clamp the trims as the run does at its start
+    trims = [model.clamp_start(dac_trims, SOLVE.perturb)[0]
+             for dac_trims in registers]
     records = {}
     obs = []
     for dac in range(model.DACS):
@@ -117,7 +122,7 @@ def solve_case(dacs):
                 obs += model.record_words(record)
     files = {
         "solve_params.hex": hex_lines(SOLVE.params(), 8),
-        "solve_trims_in.hex": hex_lines(sum(trims, []), 3),
+        "solve_trims_in.hex": hex_lines(sum(registers, []), 3),
         "solve_obs.hex": hex_lines(obs, 16),
     }
 

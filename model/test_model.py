@@ -295,6 +295,26 @@ def test_clamp_sets_its_bit():
     assert status["clamp"][1] == 0
 
 
+def test_run_start_clamp():
+    trims = [0] * model.TRIMS
+    trims[2] = 509
+    trims[11] = -512
+    trims[20] = 479
+    clamped, bits = model.clamp_start(trims, 5)
+    print(f"clamped {clamped[2]}, {clamped[11]}, {clamped[20]}, "
+          f"bits {bits:#08x}")
+    assert (clamped[2], clamped[11], clamped[20]) == (479, -479, 479)
+    assert bits == (1 << 2) | (1 << 11)
+    assert model.clamp_start(trims, 0) == (
+        [0, 0, 509, 0, 0, 0, 0, 0, 0, 0, 0, -510] + [0] * 8 + [479, 0, 0, 0],
+        1 << 11)
+
+    # Check that no perturbed pass then leaves the 10-bit range
+    for pass_index in range(1, len(model.PASS_NAMES)):
+        played = model.pass_trims(clamped, pass_index, 5)
+        assert all(-511 <= value <= 511 for value in played)
+
+
 # Case files
 
 @pytest.fixture(scope="module")

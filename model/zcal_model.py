@@ -243,6 +243,15 @@ def pass_trims(trims, pass_index, perturb):
     return result
 
 
+def clamp_start(trims, perturb):
+    """Return the trims of one DAC after the run-start clamp, and its bits."""
+    limit = 511 - (1 << perturb)
+    clamped = [max(-limit, min(limit, value)) for value in trims]
+    bits = sum(1 << index for index, (old, new) in enumerate(zip(trims, clamped))
+               if old != new)
+    return clamped, bits
+
+
 # Solver
 
 def normal_equations(nominal, sens, subdac, tones):

@@ -29,12 +29,12 @@ module apb_bridge (
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
   input  logic        core_rst_n,
-  input  logic        irq_level
+  input  logic        irq_level,
+  output logic        core_ready
 );
 
   logic ack_sync;
   logic core_reset_held;
-  logic core_ready;
   logic irq_sync;
   logic access;
 
@@ -48,6 +48,8 @@ module apb_bridge (
   // Stretch every core reset, however short, to two pclk edges after its
   // release, so that an access in flight always sees it. The stretched reset
   // asserts asynchronously and is synchronized again before use as data.
+  // The core domain also takes core_ready, and accepts requests only after
+  // it has seen it low.
   reset_sync u_core_reset_hold (
     .clk       (pclk),
     .rst_n     (core_rst_n),

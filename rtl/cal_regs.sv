@@ -15,6 +15,7 @@ module cal_regs
   output logic [31:0]      ack_rdata,
   output logic             ack_error,
   output logic             irq_level,
+  input  logic             bridge_ready,
 
   // configuration
   output logic [4:0]       avg_shift,
@@ -26,6 +27,8 @@ module cal_regs
   output logic [31:0]      threshold,
   output logic [7:0][7:0]  tone_bin,
   output logic [2:0]       test_tone,
+  output logic [15:0]      pass_time,
+  output logic [3:0]       repeat_limit,
 
   // commands to the sequencer
   output logic             start_run,
@@ -40,6 +43,8 @@ module cal_regs
   input  logic             done,
   input  logic             converged,
   input  logic             limit,
+  input  logic             aborted,
+  input  logic [3:0]       abort_dac,
   input  logic [7:0]       iterations,
   input  logic [7:0]       repeats,
   input  logic [9:0]       pass_cycles,
@@ -75,8 +80,11 @@ module cal_regs
   localparam logic [9:0] ADDR_MEAS_ADDR   = 10'd26;
   localparam logic [9:0] ADDR_MEAS_LO     = 10'd27;
   localparam logic [9:0] ADDR_MEAS_HI     = 10'd28;
+  localparam logic [9:0] ADDR_LIMITS      = 10'd29;
 
   logic        req_sync;
+  logic        bridge_ready_sync;
+  logic        bridge_reset_seen;
   logic        armed;
   logic        pending;
   logic [1:0]  phase;
@@ -120,16 +128,29 @@ module cal_regs
     .q   (req_sync)
   );
 
-  // Accept a request only after the request line was seen low since reset,
-  // and answer a request left over from before the reset with an error.
+  sync_cell u_bridge_ready_sync (
+    .clk (clk),
+    .d   (bridge_ready),
+    .q   (bridge_ready_sync)
+  );
+
+  // Accept a request only once the bridge has seen this reset and the request
+  // line has been low since. The bridge can still raise a request in the two
+  // pclk edges before it sees a core reset, and that request must not run
+  // after the reset ends. A request left over from before is answered with an
+  // error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bridge_reset_seen <= 1'b0;
       armed <= 1'b0;
       pending <= 1'b0;
       phase <= '0;
       ack <= 1'b0;
     end else begin
-      if (!req_sync) begin
+      if (!bridge_ready_sync) begin
+        bridge_reset_seen <= 1'b1;
+      end
+      if (bridge_reset_seen && !req_sync) begin
         armed <= 1'b1;
       end
       if (ack && !req_sync) begin
@@ -184,7 +205,7 @@ module cal_regs
   // Wait while a run reads the trims, which share the read port
   assign stall = phase == 2'd0 && !access_write && is_trim && !trim_group_free;
 
-  assign is_mapped = access_addr <= ADDR_MEAS_HI || is_trim;
+  assign is_mapped = access_addr <= ADDR_LIMITS || is_trim;
 
   assign is_read_only = access_addr == ADDR_ID
                      || access_addr == ADDR_PASS_INFO
@@ -202,6 +223,8 @@ module cal_regs
       refused_value = access_wdata[4:0] > 5'd16 || access_wdata[27:24] == '0 || access_wdata[27:24] > 4'd8;
     end else if (access_addr == ADDR_ITER_LIMIT) begin
       refused_value = access_wdata[7:0] == '0;
+    end else if (access_addr == ADDR_LIMITS) begin
+      refused_value = access_wdata[15:0] == '0;
     end else if (is_tone_bin) begin
       refused_value = access_wdata[31:8] != '0 || access_wdata[4:0] == '0;
     end
@@ -213,6 +236,7 @@ module cal_regs
       refused_in_run = access_addr == ADDR_CONFIG
                     || access_addr == ADDR_ITER_LIMIT
                     || access_addr == ADDR_THRESHOLD
+                    || access_addr == ADDR_LIMITS
                     || is_tone_bin
                     || is_trim;
     end else begin
@@ -236,7 +260,7 @@ module cal_regs
       ADDR_ID: begin
         read_value[2:0] = 3'(LANES);
         read_value[7:4] = 4'(NUM_DACS);
-        read_value[15:8] = 8'd1;
+        read_value[15:8] = 8'd2;
       end
       ADDR_STATUS: begin
         read_value[0] = busy;
@@ -245,7 +269,9 @@ module cal_regs
         read_value[3] = limit;
         read_value[4] = |singular;
         read_value[5] = |clamp;
+        read_value[6] = aborted;
         read_value[11:8] = dac_error;
+        read_value[15:12] = abort_dac;
         read_value[23:16] = iterations;
       end
       ADDR_IRQ_ENABLE: read_value[0] = irq_enable;
@@ -265,6 +291,10 @@ module cal_regs
       ADDR_SINGULAR: read_value = singular;
       ADDR_TEST: read_value[2:0] = test_tone;
       ADDR_MEAS_ADDR: read_value[9:0] = meas_addr;
+      ADDR_LIMITS: begin
+        read_value[15:0] = pass_time;
+        read_value[19:16] = repeat_limit;
+      end
       default: begin
         if (is_tone_bin) begin
           read_value[7:0] = tone_bin[access_addr[2:0]];
@@ -316,6 +346,8 @@ module cal_regs
       threshold <= 32'h0000_1000;
       test_tone <= '0;
       meas_addr <= '0;
+      pass_time <= 16'hffff;
+      repeat_limit <= 4'd3;
       for (int t = 0; t < 8; t++) begin
         tone_bin[t] <= 8'(32 * t + 17);
       end
@@ -333,6 +365,10 @@ module cal_regs
         ADDR_THRESHOLD: threshold <= access_wdata;
         ADDR_TEST: test_tone <= access_wdata[2:0];
         ADDR_MEAS_ADDR: meas_addr <= access_wdata[9:0];
+        ADDR_LIMITS: begin
+          pass_time <= access_wdata[15:0];
+          repeat_limit <= access_wdata[19:16];
+        end
         default: begin
           if (is_tone_bin) begin
             tone_bin[access_addr[2:0]] <= access_wdata[7:0];

@@ -22,12 +22,16 @@ module cal_seq
   input  logic [7:0]       iter_limit,
   input  logic [7:0][7:0]  tone_bin,
   input  logic [2:0]       test_tone,
+  input  logic [15:0]      pass_time,
+  input  logic [3:0]       repeat_limit,
 
   // status
   output logic             busy,
   output logic             done,
   output logic             converged,
   output logic             limit,
+  output logic             aborted,
+  output logic [3:0]       abort_dac,
   output logic [7:0]       iterations,
   output logic [7:0]       repeats,
   output logic [9:0]       pass_cycles,
@@ -53,6 +57,7 @@ module cal_seq
   output logic [1:0]       gather_dac,
   output logic [2:0]       gather_tone,
   output logic [2:0]       gather_pass,
+  output logic             gather_cancel,
   input  logic             gather_done,
   input  logic             gather_bad,
   input  logic             gather_pass_cycles_valid,
@@ -60,6 +65,7 @@ module cal_seq
 
   // solver
   output logic             solver_start,
+  output logic             solver_prepare,
   input  logic             solver_done,
   input  logic             solver_converged,
 
@@ -69,8 +75,11 @@ module cal_seq
   input  logic [3:0][9:0]  trim_group_value
 );
 
+  localparam logic [3:0] OP_CANCEL = 4'd6;
+
   typedef enum logic [3:0] {
     IDLE,
+    CLAMP,
     WAIT_IDLE,
     TWIDDLE,
     TONE_ON,
@@ -82,7 +91,8 @@ module cal_seq
     WAIT_AVERAGE,
     TONE_OFF,
     SOLVE,
-    ITERATION_END
+    ITERATION_END,
+    ABORT
   } state_t;
 
   typedef enum logic [1:0] {
@@ -96,6 +106,8 @@ module cal_seq
   state_t     state;
   mode_t      mode;
   logic       in_session;
+  logic       opening;
+  logic       aborting;
   logic [2:0] tone;
   logic [2:0] pass;
   logic [2:0] last_pass;
@@ -103,13 +115,25 @@ module cal_seq
   logic       reading_last;
   logic [1:0] read_dac;
   logic [4:0] trim_count;
-  logic [1:0] tone_repeats;
+  logic [3:0] tone_repeats;
+  logic [3:0] session_bad_dac;
   logic       session_bad;
   logic [4:0] guard;
   logic       clear_request;
   logic       slot_free;
   logic       last_session_ends;
   logic       run_ends;
+  logic       abort_ends;
+
+  // Pass timers, one for each of the two passes that can be in flight
+  logic        pass_started;
+  logic        pass_gathered;
+  logic [1:0]  timer_running;
+  logic [9:0]  timer_prescale [2];
+  logic [15:0] timer_count [2];
+  logic [1:0]  timer_expired;
+  logic        time_out;
+  logic [3:0]  late_dac;
 
   // Command intent of this cycle
   logic       intent_valid;
@@ -153,6 +177,8 @@ module cal_seq
       state <= IDLE;
       mode <= MODE_RUN;
       in_session <= 1'b0;
+      opening <= 1'b0;
+      aborting <= 1'b0;
       tone <= '0;
       pass <= '0;
       read_pass <= '0;
@@ -167,16 +193,22 @@ module cal_seq
       if (guard != '0) begin
         guard <= guard - 5'd1;
       end
-      case (state)
+      if (time_out && !aborting) begin
+        in_session <= 1'b0;
+        aborting <= 1'b1;
+        trim_count <= '0;
+        state <= ABORT;
+      end else case (state)
         IDLE: begin
           tone <= '0;
           pass <= '0;
           tone_repeats <= '0;
           trim_count <= '0;
+          opening <= 1'b0;
+          aborting <= 1'b0;
           if (start_run) begin
             mode <= MODE_RUN;
-            state <= WAIT_IDLE;
-            guard <= '1;
+            state <= CLAMP;
           end else if (start_measure) begin
             mode <= MODE_MEASURE;
             state <= WAIT_IDLE;
@@ -188,6 +220,13 @@ module cal_seq
           end else if (start_twiddle) begin
             mode <= MODE_TWIDDLE;
             state <= TWIDDLE;
+          end
+        end
+        CLAMP: begin
+          if (solver_done) begin
+            in_session <= 1'b0;
+            opening <= 1'b1;
+            state <= TRIMS;
           end
         end
         WAIT_IDLE: begin
@@ -220,10 +259,14 @@ module cal_seq
           if (slot_free) begin
             if (in_session) begin
               state <= START;
-            end else if (mode == MODE_RUN) begin
-              state <= ITERATION_END;
-            end else begin
+            end else if (aborting || mode != MODE_RUN) begin
               state <= IDLE;
+            end else if (opening) begin
+              opening <= 1'b0;
+              guard <= '1;
+              state <= WAIT_IDLE;
+            end else begin
+              state <= ITERATION_END;
             end
           end
         end
@@ -273,9 +316,13 @@ module cal_seq
         TONE_OFF: begin
           in_session <= 1'b0;
           guard <= '1;
-          if (session_bad && tone_repeats != 2'd3) begin
-            tone_repeats <= tone_repeats + 2'd1;
+          if (session_bad && tone_repeats != repeat_limit) begin
+            tone_repeats <= tone_repeats + 4'd1;
             state <= WAIT_IDLE;
+          end else if (session_bad) begin
+            aborting <= 1'b1;
+            trim_count <= '0;
+            state <= ABORT;
           end else begin
             tone_repeats <= '0;
             tone <= tone + 3'd1;
@@ -303,21 +350,30 @@ module cal_seq
             state <= WAIT_IDLE;
           end
         end
+        ABORT: begin
+          if (slot_free) begin
+            state <= TRIMS;
+          end
+        end
         default: state <= IDLE;
       endcase
     end
   end
 
-  // Start the twiddle load, the answers and the solve
+  // Start the twiddle load, the answers, the run-start clamp and the solve
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       twiddle_start <= 1'b0;
       gather_start <= 1'b0;
+      gather_cancel <= 1'b0;
       solver_start <= 1'b0;
+      solver_prepare <= 1'b0;
     end else begin
       twiddle_start <= (state == IDLE && start_twiddle) || (state == WAIT_IDLE && guard == '0 && sts_busy == '0);
       gather_start <= state == READ_ISSUE && slot_free;
-      solver_start <= last_session_ends && mode == MODE_RUN;
+      gather_cancel <= state == ABORT;
+      solver_start <= (last_session_ends && mode == MODE_RUN) || (state == IDLE && start_run);
+      solver_prepare <= state == IDLE && start_run;
     end
   end
 
@@ -336,19 +392,70 @@ module cal_seq
     end else if (state == TONE_ON) begin
       tone_select <= tone;
       tone_enable <= 1'b1;
-    end else if (state == TONE_OFF) begin
+    end else if (state == TONE_OFF || state == ABORT) begin
       tone_enable <= 1'b0;
     end
   end
 
-  // Note bad passes of the session
+  // Note the partitions that reported a bad pass in the session
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      session_bad <= 1'b0;
+      session_bad_dac <= '0;
     end else if (state == TONE_ON) begin
-      session_bad <= 1'b0;
-    end else if (gather_done && gather_bad) begin
-      session_bad <= 1'b1;
+      session_bad_dac <= '0;
+    end else if (state == READ_WAIT && gather_done && gather_bad) begin
+      session_bad_dac[read_dac] <= 1'b1;
+    end
+  end
+
+  assign session_bad = session_bad_dac != '0;
+
+  // Time each pass from its START to the last answer of the four partitions.
+  // The two passes in flight alternate between the timers by pass parity.
+  assign pass_started = state == START && slot_free;
+  assign pass_gathered = state == READ_WAIT && gather_done && read_dac == 2'd3;
+
+  for (genvar i = 0; i < 2; i++) begin : g_timer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        timer_running[i] <= 1'b0;
+        timer_expired[i] <= 1'b0;
+      end else begin
+        if (state == IDLE || state == ABORT) begin
+          timer_running[i] <= 1'b0;
+        end else if (pass_started && pass[0] == 1'(i)) begin
+          timer_running[i] <= 1'b1;
+        end else if (pass_gathered && read_pass[0] == 1'(i)) begin
+          timer_running[i] <= 1'b0;
+        end
+        timer_expired[i] <= timer_running[i] && timer_count[i] == pass_time;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pass_started && pass[0] == 1'(i)) begin
+        timer_prescale[i] <= '0;
+        timer_count[i] <= '0;
+      end else if (timer_running[i]) begin
+        timer_prescale[i] <= timer_prescale[i] + 10'd1;
+        if (timer_prescale[i] == '1) begin
+          timer_count[i] <= timer_count[i] + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign time_out = timer_expired != '0;
+
+  // Name the partitions that hold up a late pass: those still averaging it,
+  // the one being read, or all four when none is awaited
+  always_comb begin
+    if (state == WAIT_AVERAGE) begin
+      late_dac = ~sts_done;
+    end else if (state == READ_ISSUE || state == READ_WAIT) begin
+      late_dac = 4'b0001 << read_dac;
+    end else begin
+      late_dac = 4'b1111;
     end
   end
 
@@ -362,6 +469,10 @@ module cal_seq
       intent_op = OP_CLEAR;
     end else begin
       case (state)
+        ABORT: begin
+          intent_valid = 1'b1;
+          intent_op = OP_CANCEL;
+        end
         TRIMS: begin
           intent_valid = 1'b1;
           intent_op = OP_WRITE_TRIM;
@@ -397,7 +508,7 @@ module cal_seq
     stage_index <= trim_count;
     stage_perturb <= in_session && pass != '0 && {1'b0, trim_count[4:3]} == intent_kind;
     stage_increase <= pass[0] ^ trim_count[0];
-    stage_arg <= {4'd0, settle, 3'd0, avg_shift};
+    stage_arg <= {3'd0, state == START && pass == '0, settle, 3'd0, avg_shift};
   end
 
   // Read the trims of the command
@@ -463,9 +574,9 @@ module cal_seq
   end
 
   // Keep the status of the run
-  assign last_session_ends = state == TONE_OFF && !(session_bad && tone_repeats != 2'd3)
-                     && {1'b0, tone} == num_tones - 4'd1;
+  assign last_session_ends = state == TONE_OFF && !session_bad && {1'b0, tone} == num_tones - 4'd1;
   assign run_ends = state == ITERATION_END && (solver_converged || iterations == iter_limit - 8'd1);
+  assign abort_ends = state == COMMIT && slot_free && !in_session && aborting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -474,7 +585,7 @@ module cal_seq
       busy <= 1'b1;
     end else if ((last_session_ends && mode == MODE_MEASURE) || run_ends) begin
       busy <= 1'b0;
-    end else if ((state == COMMIT && slot_free && mode == MODE_COMMIT)
+    end else if ((state == COMMIT && slot_free && mode == MODE_COMMIT) || abort_ends
                  || (state == TWIDDLE && twiddle_done && mode == MODE_TWIDDLE)) begin
       busy <= 1'b0;
     end
@@ -485,12 +596,17 @@ module cal_seq
       done <= 1'b0;
       converged <= 1'b0;
       limit <= 1'b0;
+      aborted <= 1'b0;
     end else if (state == IDLE && (start_run || start_measure)) begin
       done <= 1'b0;
       converged <= 1'b0;
       limit <= 1'b0;
+      aborted <= 1'b0;
     end else if (last_session_ends && mode == MODE_MEASURE) begin
       done <= 1'b1;
+    end else if (abort_ends) begin
+      done <= 1'b1;
+      aborted <= 1'b1;
     end else if (run_ends) begin
       done <= 1'b1;
       converged <= solver_converged;
@@ -511,9 +627,22 @@ module cal_seq
       if (state == ITERATION_END) begin
         iterations <= iterations + 8'd1;
       end
-      if (state == TONE_OFF && session_bad && tone_repeats != 2'd3 && repeats != 8'hff) begin
+      if (state == TONE_OFF && session_bad && tone_repeats != repeat_limit && repeats != 8'hff) begin
         repeats <= repeats + 8'd1;
       end
+    end
+  end
+
+  // Keep the partitions behind an abort
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abort_dac <= '0;
+    end else if (state == IDLE && (start_run || start_measure)) begin
+      abort_dac <= '0;
+    end else if (time_out && !aborting) begin
+      abort_dac <= late_dac;
+    end else if (state == TONE_OFF && session_bad && tone_repeats == repeat_limit) begin
+      abort_dac <= session_bad_dac;
     end
   end
 

@@ -14,6 +14,7 @@ module dac_ctrl
   input  logic        record_last,
   input  logic        short_record,
   input  logic        long_record,
+  input  logic        phase_slip,
   input  logic        twiddle_dropped,
   input  logic        correlator_drained,
   input  logic        buffer_full,
@@ -30,8 +31,10 @@ module dac_ctrl
   output logic [1:0]  correlate_sweep,
   output logic        pass_half,
   output logic [4:0]  pass_shift,
+  output logic        new_session,
+  output logic        cancel,
   output logic        result_copy,
-  output logic [19:0] result_status,
+  output logic [20:0] result_status,
   output logic        read_request,
   output logic        sts_busy,
   output logic        sts_done,
@@ -39,6 +42,7 @@ module dac_ctrl
 );
 
   localparam logic [1:0] LAST_SWEEP = 2'(4 / LANES - 1);
+  localparam logic [3:0] OP_CANCEL = 4'd6;
 
   typedef enum logic [1:0] {
     FRONT_IDLE,
@@ -53,11 +57,12 @@ module dac_ctrl
     CORR_HOLD
   } corr_state_t;
 
-  // Flag order: short record, long record, commit, twiddle write dropped, refused
+  // Pass flags: short record, long record, commit, twiddle write dropped, phase slip
   localparam int FLAG_SHORT = 0;
   localparam int FLAG_LONG = 1;
   localparam int FLAG_COMMIT = 2;
   localparam int FLAG_TWIDDLE = 3;
+  localparam int FLAG_SLIP = 4;
 
   logic         cmd_valid_q;
   logic [3:0]   cmd_op_q;
@@ -69,11 +74,13 @@ module dac_ctrl
   logic         is_start;
   logic         is_read;
   logic         is_clear;
+  logic         is_cancel;
   logic         is_unknown;
   logic [4:0]   start_shift;
   logic [3:0]   start_settle;
   logic         write_accepted;
   logic         start_accepted;
+  logic         start_new_session;
   logic         read_accepted;
   logic         refused;
   logic         commit_in_pass;
@@ -84,8 +91,8 @@ module dac_ctrl
   logic [15:0]  records_left_q;
   logic         front_half_q;
   logic [4:0]   front_shift_q;
-  logic [3:0]   front_flags_q;
-  logic [3:0]   front_marks;
+  logic [4:0]   front_flags_q;
+  logic [4:0]   front_marks;
   logic         next_half_q;
   logic         folding_q;
   logic         first_record_q;
@@ -100,27 +107,29 @@ module dac_ctrl
   logic         pending_next;
   logic         pending_half_q;
   logic [4:0]   pending_shift_q;
-  logic [3:0]   pending_flags_q;
-  logic [3:0]   pending_marks;
+  logic [4:0]   pending_flags_q;
+  logic [4:0]   pending_marks;
 
   corr_state_t  corr_state_q;
   corr_state_t  corr_state_next;
   logic [1:0]   corr_sweep_q;
   logic         corr_half_q;
   logic [4:0]   corr_shift_q;
-  logic [3:0]   corr_flags_q;
-  logic [3:0]   corr_marks;
+  logic [4:0]   corr_flags_q;
+  logic [4:0]   corr_marks;
   logic [9:0]   corr_cycles_q;
   logic         correlate_begin;
   logic         sweep_advance;
   logic         reads_cut;
   logic         reads_complete;
   logic         count_cycle;
-  logic [3:0]   status_flags;
+  logic [4:0]   status_flags;
+  logic         status_slip;
   logic [1:0]   half_held;
+  logic         session_slip_q;
 
-  logic [4:0]   error_flags_q;
-  logic [4:0]   error_flags_next;
+  logic [5:0]   error_flags_q;
+  logic [5:0]   error_flags_next;
 
   // Capture the command pins
   always_ff @(posedge clk) begin
@@ -142,7 +151,8 @@ module dac_ctrl
   assign is_start = cmd_valid_q & (cmd_op_q == OP_START);
   assign is_read = cmd_valid_q & (cmd_op_q == OP_READ);
   assign is_clear = cmd_valid_q & (cmd_op_q == OP_CLEAR);
-  assign is_unknown = cmd_valid_q & (cmd_op_q > OP_CLEAR);
+  assign is_cancel = cmd_valid_q & (cmd_op_q == OP_CANCEL);
+  assign is_unknown = cmd_valid_q & (cmd_op_q > OP_CANCEL);
 
   assign start_shift = cmd_arg_q[4:0];
   assign start_settle = cmd_arg_q[11:8];
@@ -150,6 +160,7 @@ module dac_ctrl
   // A START waits for the previous pass's last write-back, which sts_done marks
   assign write_accepted = is_write_trim & (cmd_arg_q[14:10] < 5'(NUM_TRIMS));
   assign start_accepted = is_start & sts_done & (start_shift <= 5'd16);
+  assign start_new_session = start_accepted & cmd_arg_q[12];
   assign read_accepted = is_read & ~read_outstanding;
   assign refused = (is_write_trim & ~write_accepted) | (is_start & ~start_accepted) | (is_read & ~read_accepted) | is_unknown;
   assign commit_in_pass = is_commit & front_in_pass;
@@ -160,6 +171,7 @@ module dac_ctrl
   assign trim_data = cmd_arg_q[9:0];
   assign trim_commit = is_commit;
   assign read_request = read_accepted;
+  assign cancel = is_cancel;
 
   // Find the halves still needed by the correlator
   assign half_held[0] = (pending_q & ~pending_half_q) | ((corr_state_q != CORR_IDLE) & ~corr_half_q);
@@ -177,12 +189,13 @@ module dac_ctrl
   assign fold_half = front_half_q;
 
   // Mark the passes that an event spoils
-  assign front_marks = front_in_pass ? {twiddle_dropped, commit_in_pass, long_record, short_record} : 4'd0;
-  assign pending_marks = {twiddle_dropped, 3'd0};
+  assign front_marks = front_in_pass ? {phase_slip, twiddle_dropped, commit_in_pass, long_record, short_record} : 5'd0;
+  assign pending_marks = {1'b0, twiddle_dropped, 3'd0};
   assign corr_marks[FLAG_SHORT] = (corr_state_q == CORR_READ) & short_record;
   assign corr_marks[FLAG_LONG] = (corr_state_q == CORR_READ) & long_record;
   assign corr_marks[FLAG_COMMIT] = 1'b0;
   assign corr_marks[FLAG_TWIDDLE] = (corr_state_q != CORR_IDLE) & twiddle_dropped;
+  assign corr_marks[FLAG_SLIP] = (corr_state_q == CORR_READ) & phase_slip;
 
   // Step the front pass
   always_comb begin
@@ -207,6 +220,10 @@ module dac_ctrl
         front_state_next = FRONT_IDLE;
       end
     endcase
+
+    if (is_cancel) begin
+      front_state_next = FRONT_IDLE;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -222,7 +239,9 @@ module dac_ctrl
         next_half_q <= ~next_half_q;
       end
 
-      if (record_start) begin
+      if (is_cancel) begin
+        folding_q <= 1'b0;
+      end else if (record_start) begin
         folding_q <= begin_average | continue_average;
         first_record_q <= begin_average;
       end else if (record_last) begin
@@ -247,7 +266,7 @@ module dac_ctrl
     end
 
     if (start_accepted) begin
-      front_flags_q <= 4'd0;
+      front_flags_q <= 5'd0;
     end else begin
       front_flags_q <= front_flags_q | front_marks;
     end
@@ -259,10 +278,10 @@ module dac_ctrl
       done_pipe_q <= 3'd0;
       sts_done <= 1'b1;
     end else begin
-      done_pipe_q <= {done_pipe_q[1:0], averaging_end};
+      done_pipe_q <= is_cancel ? 3'd0 : {done_pipe_q[1:0], averaging_end};
       if (start_accepted) begin
         sts_done <= 1'b0;
-      end else if (done_pipe_q[2]) begin
+      end else if (is_cancel || done_pipe_q[2]) begin
         sts_done <= 1'b1;
       end
     end
@@ -270,7 +289,7 @@ module dac_ctrl
 
   // Hand the averaged pass to the correlator
   assign correlate_begin = (corr_state_q == CORR_IDLE) & pending_q & record_start;
-  assign pending_next = averaging_end | (pending_q & ~correlate_begin);
+  assign pending_next = ~is_cancel & (averaging_end | (pending_q & ~correlate_begin));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -329,6 +348,10 @@ module dac_ctrl
         corr_state_next = CORR_IDLE;
       end
     endcase
+
+    if (is_cancel) begin
+      corr_state_next = CORR_IDLE;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -360,14 +383,36 @@ module dac_ctrl
   // Copy the results once the buffer is free
   assign result_copy = (corr_state_q == CORR_HOLD) & ~buffer_full;
   assign status_flags = corr_flags_q | corr_marks;
-  assign result_status = {corr_cycles_q, corr_shift_q, |status_flags, status_flags};
+  assign status_slip = status_flags[FLAG_SLIP] | session_slip_q | phase_slip;
+  assign result_status = {status_slip, corr_cycles_q, corr_shift_q, (|status_flags[3:0]) | status_slip, status_flags[3:0]};
+
+  // Tell the stream capture that a tone session starts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      new_session <= 1'b0;
+    end else begin
+      new_session <= start_new_session;
+    end
+  end
+
+  // Remember a slip until the next session starts
+  // A slip in the cycle of the START belongs to the old session, so the clear wins.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      session_slip_q <= 1'b0;
+    end else if (start_new_session) begin
+      session_slip_q <= 1'b0;
+    end else if (phase_slip) begin
+      session_slip_q <= 1'b1;
+    end
+  end
 
   // Keep the error flags
-  assign error_flags_next = (is_clear ? 5'd0 : error_flags_q) | {refused, twiddle_dropped, commit_in_pass, long_record, short_record};
+  assign error_flags_next = (is_clear ? 6'd0 : error_flags_q) | {phase_slip, refused, twiddle_dropped, commit_in_pass, long_record, short_record};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      error_flags_q <= 5'd0;
+      error_flags_q <= 6'd0;
       sts_error <= 1'b0;
     end else begin
       error_flags_q <= error_flags_next;
@@ -375,7 +420,7 @@ module dac_ctrl
     end
   end
 
-  // Stay busy until every accepted pass has reached the result buffer
+  // Stay busy until every accepted pass has reached the result buffer or is cancelled
   always_ff @(posedge clk) begin
     if (reset) begin
       sts_busy <= 1'b0;

@@ -6,6 +6,7 @@ module gather (
 
   // answer to expect
   input  logic             start,
+  input  logic             cancel,
   input  logic [1:0]       dac,
   input  logic [2:0]       tone,
   input  logic [2:0]       pass,
@@ -121,9 +122,9 @@ module gather (
   logic [2:0]  out_subdac;
   logic [63:0] out_word;
 
-  // Arm for one answer of 25 beats
+  // Arm for one answer of 25 beats, and drop an answer that an abort cancels
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || cancel) begin
       armed <= 1'b0;
     end else if (start) begin
       armed <= 1'b1;

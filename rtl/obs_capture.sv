@@ -6,6 +6,7 @@ module obs_capture (
   input  logic [63:0] obs_data,
   input  logic        obs_valid,
   input  logic        obs_start,
+  input  logic        new_session,
   output logic        read_enable,
   output logic [6:0]  read_address,
   output logic [63:0] samples,
@@ -15,7 +16,8 @@ module obs_capture (
   output logic        record_last,
   output logic [6:0]  sample_index,
   output logic        short_record,
-  output logic        long_record
+  output logic        long_record,
+  output logic        phase_slip
 );
 
   typedef enum logic [1:0] {
@@ -28,6 +30,9 @@ module obs_capture (
   logic [6:0]    held_index_q;
   logic [6:0]    next_index;
   record_state_t record_state_q;
+  logic [6:0]    phase_q;
+  logic          phase_aligned_q;
+  logic          phase_reference_q;
 
   // Capture the pins
   always_ff @(posedge clk) begin
@@ -83,5 +88,29 @@ module obs_capture (
       record_state_q <= RECORD_NONE;
     end
   end
+
+  // Count every cycle from the last record start, modulo one record
+  always_ff @(posedge clk) begin
+    if (record_start) begin
+      phase_q <= 7'd1;
+    end else begin
+      phase_q <= phase_q + 7'd1;
+    end
+    phase_aligned_q <= ~record_start & (phase_q == 7'd127);
+  end
+
+  // The first record start of a session only sets the reference.
+  // new_session arrives one cycle after its START, so it also blocks the slip of that cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase_reference_q <= 1'b0;
+    end else if (new_session) begin
+      phase_reference_q <= record_start;
+    end else if (record_start) begin
+      phase_reference_q <= 1'b1;
+    end
+  end
+
+  assign phase_slip = record_start & phase_reference_q & ~new_session & ~phase_aligned_q;
 
 endmodule

@@ -7,7 +7,8 @@ module result_buffer
   input  logic         reset,
   input  logic         test_mode,
   input  logic         copy,
-  input  logic [19:0]  status,
+  input  logic         cancel,
+  input  logic [20:0]  status,
   input  logic [959:0] accumulators,
   input  logic         read_request,
   output logic         full,
@@ -17,7 +18,7 @@ module result_buffer
 );
 
   logic         buffer_clk;
-  logic [19:0]  status_q;
+  logic [20:0]  status_q;
   logic [959:0] results_q;
   logic [39:0]  beat_word [RESULT_BEATS];
   logic         sending_q;
@@ -38,7 +39,7 @@ module result_buffer
   end
 
   // Order the beats
-  assign beat_word[0] = {20'd0, status_q};
+  assign beat_word[0] = {19'd0, status_q};
 
   for (genvar i = 1; i < RESULT_BEATS; i++) begin : g_beat
     assign beat_word[i] = results_q[40*(i-1) +: 40];
@@ -48,7 +49,7 @@ module result_buffer
 
   // Track the buffer and the request
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || cancel) begin
       full <= 1'b0;
       read_outstanding <= 1'b0;
       sending_q <= 1'b0;
@@ -86,7 +87,7 @@ module result_buffer
       rsp_valid <= 1'b0;
       rsp_data <= 40'd0;
     end else begin
-      rsp_valid <= sending_q;
+      rsp_valid <= sending_q & ~cancel;
       if (sending_q) begin
         rsp_data <= beat_word[beat_q];
       end

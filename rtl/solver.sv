@@ -5,8 +5,9 @@ module solver (
   input  logic             rst_n,
   input  logic             test_mode,
 
-  // one solve of all DACs
+  // one solve of all DACs, or with prepare the run-start clamp alone
   input  logic             start,
+  input  logic             prepare,
   input  logic [2:0]       perturb,
   input  logic [3:0]       loop_gain,
   input  logic [31:0]      threshold,
@@ -143,6 +144,7 @@ module solver (
   endfunction
 
   state_t      state;
+  logic        preparing;
   logic        active;
   logic        gated_clk;
 
@@ -216,7 +218,9 @@ module solver (
       done <= 1'b0;
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start && prepare) begin
+            state <= TRIM_DELTA;
+          end else if (start) begin
             state <= REQUEST;
           end
         end
@@ -276,8 +280,12 @@ module solver (
         end
         TRIM_DELTA: state <= TRIM_APPLY;
         TRIM_APPLY: begin
-          if (trim_index == 5'd23) begin
+          if (trim_index != 5'd23) begin
+            state <= TRIM_DELTA;
+          end else if (!preparing) begin
             state <= RESIDUAL;
+          end else if (dac == 2'd3) begin
+            state <= FINISH;
           end else begin
             state <= TRIM_DELTA;
           end
@@ -309,12 +317,22 @@ module solver (
     .gated_clk   (gated_clk)
   );
 
+  // Note a run-start clamp, which walks the trims of each DAC with a zero
+  // update and leaves SINGULAR and the residuals alone
+  always_ff @(posedge gated_clk) begin
+    if (state == IDLE && start) begin
+      preparing <= prepare;
+    end
+  end
+
   // Walk the DACs and sub-DACs
   always_ff @(posedge gated_clk) begin
     if (start) begin
       dac <= '0;
       subdac <= '0;
       energy_sum <= '0;
+    end else if (preparing && state == TRIM_APPLY && trim_index == 5'd23) begin
+      dac <= dac + 2'd1;
     end else if (state == WAIT_CMAC && cmac_done) begin
       energy_sum <= energy_sum + 43'(energy);
     end else if (state == CHECK && determinant <= 0) begin
@@ -583,7 +601,7 @@ module solver (
   assign clamp_low = -clamp_high;
 
   always_ff @(posedge gated_clk) begin
-    if (state == REQUEST || (state == TRIM_APPLY && trim_index == 5'd23)) begin
+    if (start || state == REQUEST || (state == TRIM_APPLY && trim_index == 5'd23)) begin
       trim_index <= '0;
     end else if (state == TRIM_APPLY) begin
       trim_index <= trim_index + 5'd1;
@@ -593,8 +611,12 @@ module solver (
   always_ff @(posedge gated_clk) begin
     if (state == TRIM_DELTA) begin
       trim_current <= trim_group_value[dac];
-      delta <= 15'((22'($signed(update[trim_kind][0]))
-                    - 22'($signed(update_mean[trim_kind])) + 22'sd128) >>> 8);
+      if (preparing) begin
+        delta <= '0;
+      end else begin
+        delta <= 15'((22'($signed(update[trim_kind][0]))
+                      - 22'($signed(update_mean[trim_kind])) + 22'sd128) >>> 8);
+      end
     end
   end
 
@@ -604,7 +626,7 @@ module solver (
     if (!rst_n) begin
       trim_write <= 1'b0;
     end else begin
-      trim_write <= state == TRIM_APPLY && !subdac_singular[trim_subdac];
+      trim_write <= state == TRIM_APPLY && (preparing || !subdac_singular[trim_subdac]);
     end
   end
 
@@ -630,13 +652,15 @@ module solver (
       clamp_bits <= '0;
       residual <= '0;
     end else if (state == IDLE && start) begin
-      singular <= '0;
+      if (!prepare) begin
+        singular <= '0;
+      end
       clamp_bits <= '0;
     end else begin
       if (state == CHECK && determinant <= 0) begin
         singular[{dac, subdac}] <= 1'b1;
       end
-      if (state == TRIM_APPLY && !subdac_singular[trim_subdac] && (moved > clamp_high || moved < clamp_low)) begin
+      if (state == TRIM_APPLY && (preparing || !subdac_singular[trim_subdac]) && (moved > clamp_high || moved < clamp_low)) begin
         clamp_bits[7'(24 * dac) + {2'b00, trim_index}] <= 1'b1;
       end
       if (state == RESIDUAL) begin
@@ -648,7 +672,7 @@ module solver (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       converged <= 1'b0;
-    end else if (state == FINISH) begin
+    end else if (state == FINISH && !preparing) begin
       converged <= residual[0] < threshold && residual[1] < threshold
                 && residual[2] < threshold && residual[3] < threshold;
     end

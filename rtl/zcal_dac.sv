@@ -44,6 +44,8 @@ module zcal_dac
   logic [6:0]   sample_index;
   logic         short_record;
   logic         long_record;
+  logic         phase_slip;
+  logic         new_session;
 
   logic         fold_enable;
   logic         fold_first;
@@ -65,7 +67,8 @@ module zcal_dac
   logic [959:0] accumulators;
 
   logic         result_copy;
-  logic [19:0]  result_status;
+  logic         cancel;
+  logic [20:0]  result_status;
   logic         read_request;
   logic         buffer_full;
   logic         read_outstanding;
@@ -95,6 +98,7 @@ module zcal_dac
     .obs_data     (obs_data),
     .obs_valid    (obs_valid),
     .obs_start    (obs_start),
+    .new_session  (new_session),
     .read_enable  (bank_read_enable),
     .read_address (bank_read_address),
     .samples      (samples),
@@ -104,7 +108,8 @@ module zcal_dac
     .record_last  (record_last),
     .sample_index (sample_index),
     .short_record (short_record),
-    .long_record  (long_record)
+    .long_record  (long_record),
+    .phase_slip   (phase_slip)
   );
 
   // Fold each lane into its bank
@@ -193,6 +198,7 @@ module zcal_dac
     .record_last        (record_last),
     .short_record       (short_record),
     .long_record        (long_record),
+    .phase_slip         (phase_slip),
     .twiddle_dropped    (twiddle_dropped),
     .correlator_drained (correlator_drained),
     .buffer_full        (buffer_full),
@@ -209,6 +215,8 @@ module zcal_dac
     .correlate_sweep    (correlate_sweep),
     .pass_half          (pass_half),
     .pass_shift         (pass_shift),
+    .new_session        (new_session),
+    .cancel             (cancel),
     .result_copy        (result_copy),
     .result_status      (result_status),
     .read_request       (read_request),
@@ -223,6 +231,7 @@ module zcal_dac
     .reset            (reset),
     .test_mode        (test_mode),
     .copy             (result_copy),
+    .cancel           (cancel),
     .status           (result_status),
     .accumulators     (accumulators),
     .read_request     (read_request),

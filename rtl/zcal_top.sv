@@ -72,6 +72,7 @@ module zcal_top
   logic [31:0] ack_rdata;
   logic        ack_error;
   logic        irq_level;
+  logic        bridge_ready;
 
   // Configuration
   logic [4:0]      avg_shift;
@@ -83,6 +84,8 @@ module zcal_top
   logic [31:0]     threshold;
   logic [7:0][7:0] tone_bin;
   logic [2:0]      test_tone;
+  logic [15:0]     pass_time;
+  logic [3:0]      repeat_limit;
 
   // Commands and status
   logic            start_run;
@@ -95,6 +98,8 @@ module zcal_top
   logic            done;
   logic            converged;
   logic            limit;
+  logic            aborted;
+  logic [3:0]      abort_dac;
   logic [7:0]      iterations;
   logic [7:0]      repeats;
   logic [9:0]      pass_cycles;
@@ -146,11 +151,13 @@ module zcal_top
   logic [1:0]       gather_dac;
   logic [2:0]       gather_tone;
   logic [2:0]       gather_pass;
+  logic             gather_cancel;
   logic             gather_done;
   logic             gather_bad;
   logic             gather_pass_cycles_valid;
   logic [9:0]       gather_pass_cycles;
   logic             solver_start;
+  logic             solver_prepare;
   logic             solver_done;
   logic             solver_converged;
   logic             cmac_start;
@@ -229,7 +236,8 @@ module zcal_top
     .ack_rdata  (ack_rdata),
     .ack_error  (ack_error),
     .core_rst_n (core_rst_n),
-    .irq_level  (irq_level)
+    .irq_level  (irq_level),
+    .core_ready (bridge_ready)
   );
 
   // Registers
@@ -244,6 +252,7 @@ module zcal_top
     .ack_rdata        (ack_rdata),
     .ack_error        (ack_error),
     .irq_level        (irq_level),
+    .bridge_ready     (bridge_ready),
     .avg_shift        (avg_shift),
     .settle           (settle),
     .perturb          (perturb),
@@ -253,6 +262,8 @@ module zcal_top
     .threshold        (threshold),
     .tone_bin         (tone_bin),
     .test_tone        (test_tone),
+    .pass_time        (pass_time),
+    .repeat_limit     (repeat_limit),
     .start_run        (start_run),
     .start_measure    (start_measure),
     .start_commit     (start_commit),
@@ -263,6 +274,8 @@ module zcal_top
     .done             (done),
     .converged        (converged),
     .limit            (limit),
+    .aborted          (aborted),
+    .abort_dac        (abort_dac),
     .iterations       (iterations),
     .repeats          (repeats),
     .pass_cycles      (pass_cycles),
@@ -327,10 +340,14 @@ module zcal_top
     .iter_limit               (iter_limit),
     .tone_bin                 (tone_bin),
     .test_tone                (test_tone),
+    .pass_time                (pass_time),
+    .repeat_limit             (repeat_limit),
     .busy                     (busy),
     .done                     (done),
     .converged                (converged),
     .limit                    (limit),
+    .aborted                  (aborted),
+    .abort_dac                (abort_dac),
     .iterations               (iterations),
     .repeats                  (repeats),
     .pass_cycles              (pass_cycles),
@@ -348,11 +365,13 @@ module zcal_top
     .gather_dac               (gather_dac),
     .gather_tone              (gather_tone),
     .gather_pass              (gather_pass),
+    .gather_cancel            (gather_cancel),
     .gather_done              (gather_done),
     .gather_bad               (gather_bad),
     .gather_pass_cycles_valid (gather_pass_cycles_valid),
     .gather_pass_cycles       (gather_pass_cycles),
     .solver_start             (solver_start),
+    .solver_prepare           (solver_prepare),
     .solver_done              (solver_done),
     .solver_converged         (solver_converged),
     .trim_group_index         (seq_trim_index),
@@ -377,6 +396,7 @@ module zcal_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .start             (gather_start),
+    .cancel            (gather_cancel),
     .dac               (gather_dac),
     .tone              (gather_tone),
     .pass              (gather_pass),
@@ -421,6 +441,7 @@ module zcal_top
     .rst_n            (core_rst_n),
     .test_mode        (test_mode),
     .start            (solver_start),
+    .prepare          (solver_prepare),
     .perturb          (perturb),
     .loop_gain        (loop_gain),
     .threshold        (threshold),
