@@ -76,7 +76,9 @@
       "+test=apb_reset",
       "+test=records",
       "+test=twiddle_drop",
-      "+test=clamp"
+      "+test=clamp",
+      "+test=slip",
+      "+test=abort"
     ]
   },
   "macros": [

@@ -88,4 +88,4 @@ load_ff = 10
 [[extra_bench]]
 top = "zcal_dac_tb"
 files = ["tb/zcal_dac_tb.sv"]
-plusargs = ["+test=results", "+test=back_to_back", "+test=errors", "+test=trims"]
+plusargs = ["+test=results", "+test=back_to_back", "+test=errors", "+test=trims", "+test=slip", "+test=correlating", "+test=cancel"]

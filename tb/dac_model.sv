@@ -11,7 +11,10 @@ module dac_model #(
   input  logic         trim_update,
   input  int           source,
   input  int           latency,
-  input  int           gap_period,
+  input  int           idle_period,
+  input  int           record_cycles,
+  input  int           drop_count,
+  input  int           drop_length,
   input  int           tone_bin [8],
   input  real          offset_error [8],
   input  real          gain_error [8],
@@ -61,6 +64,11 @@ module dac_model #(
   int          k = 0;
   int          record_length = RECORD;
   int          injected = 0;
+  int          position = 0;
+  int          idle_left = 0;
+  bit          gap_taken = 0;
+  int          records_sent = 0;
+  int          dropped = 0;
   int          record_tone = 0;
   int          record_pass = 0;
   int          pass = 0;
@@ -180,15 +188,37 @@ module dac_model #(
     enable_seen = tone_enable;
 
     // Generate one receiver word
-    valid = source != SILENT && !(gap_period > 0 && cycle % gap_period == gap_period - 1);
+    // Every cycle carries the next four samples, so a cycle without valid loses them and the tone runs on.
+    valid = 0;
     start = 0;
     word = {cycle[15:0] * 16'h9e37, cycle[15:0] ^ 16'h5a5a, cycle[15:0] + 16'h1234, ~cycle[15:0]};
+    if (source != SILENT) begin
+      // Lose cycles, or leave an idle slot of one record, before a record
+      if (k == 0 && !gap_taken) begin
+        gap_taken = 1;
+        if (dropped != drop_count) begin
+          dropped = drop_count;
+          idle_left = drop_length;
+          $display("%t dac%0d: %0d cycles lost before a record", $realtime, INDEX, drop_length);
+        end else if (idle_period > 0 && records_sent % idle_period == idle_period - 1) begin
+          idle_left = RECORD;
+        end
+      end
+      valid = idle_left == 0;
+      if (!valid) begin
+        idle_left--;
+        // Raise a stray start in an idle slot, which the partition must ignore
+        if (idle_left == RECORD / 2) start = 1;
+      end
+    end
     if (valid) begin
       if (k == 0) begin
         start = 1;
+        gap_taken = 0;
+        records_sent++;
         record_tone = tone_select;
         record_pass = pass;
-        record_length = RECORD;
+        record_length = record_cycles;
         if (injected != inject_count) begin
           injected = inject_count;
           record_length = inject_length;
@@ -197,7 +227,7 @@ module dac_model #(
       end
       case (source)
         ANALOG:
-          for (int j = 0; j < 4; j++) word[16*j +: 16] = analog_sample(4 * k + j);
+          for (int j = 0; j < 4; j++) word[16*j +: 16] = analog_sample(4 * position + j);
         MEASURE_PLAYBACK:
           word = measure_record[(INDEX * 8 + record_tone) * RECORD + k % RECORD];
         SOLVE_PLAYBACK:
@@ -206,10 +236,8 @@ module dac_model #(
       endcase
       k++;
       if (k >= record_length) k = 0;
-    end else if (gap_period > 0 && cycle % (2 * gap_period) == gap_period - 1) begin
-      // Raise a stray start in some gaps, which the partition must ignore
-      start = 1;
     end
+    if (source != SILENT) position = (position + 1) % RECORD;
 
     // Delay through the receiver
     line_data[write_index] = word;

@@ -14,13 +14,15 @@ module zcal_dac_tb;
   localparam logic [3:0] START = 4'd3;
   localparam logic [3:0] READ = 4'd4;
   localparam logic [3:0] CLEAR = 4'd5;
+  localparam logic [3:0] CANCEL = 4'd6;
 
-  // Pass status flags
-  localparam logic [3:0] GOOD = 4'b0000;
-  localparam logic [3:0] SHORT = 4'b0001;
-  localparam logic [3:0] LONG = 4'b0010;
-  localparam logic [3:0] COMMITTED = 4'b0100;
-  localparam logic [3:0] DROPPED = 4'b1000;
+  // Pass status flags, with SLIP standing for status bit 20
+  localparam logic [4:0] GOOD = 5'b00000;
+  localparam logic [4:0] SHORT = 5'b00001;
+  localparam logic [4:0] LONG = 5'b00010;
+  localparam logic [4:0] COMMITTED = 5'b00100;
+  localparam logic [4:0] DROPPED = 5'b01000;
+  localparam logic [4:0] SLIP = 5'b10000;
   localparam int ANY_CYCLES = -1;
 
   // Clock and reset
@@ -218,10 +220,13 @@ module zcal_dac_tb;
   end
 
   // Observation stream
+  // Every cycle carries the next four samples, valid or not, so record starts stay 128 cycles apart
+  // unless a test breaks that on purpose. record_gap and gap_once add idle cycles before records.
   bit     stream_on = 0;
-  int     record_gap = 20;
-  int     hole_period = 0;
+  int     record_gap = 0;
+  int     gap_once = 0;
   int     length_override = 0;
+  bit     pad_override = 0;
   int     orphans = 0;
   int     record_number = -1;
   int     record_index = 0;
@@ -252,15 +257,18 @@ module zcal_dac_tb;
 
   task automatic send_record();
     int length = 128;
-    repeat (record_gap) drive_idle();
+    bit pad = 0;
+    repeat (record_gap + gap_once) drive_idle();
+    gap_once = 0;
     if (length_override != 0) begin
       length = length_override;
+      pad = pad_override;
       length_override = 0;
+      pad_override = 0;
     end
     record_number++;
     in_record = 1;
     for (int k = 0; k < length; k++) begin
-      if (hole_period != 0 && k != 0 && k % hole_period == 0) drive_idle();
       record_index = k;
       obs_valid = 1;
       obs_start = (k == 0);
@@ -282,6 +290,9 @@ module zcal_dac_tb;
     end
     in_record = 0;
     if (length < 128) record_last[record_number] = edge_count;
+
+    // Pad an odd-length record to the next record slot, so that only its length is wrong
+    if (pad) repeat ((128 - length % 128) % 128) drive_idle();
   endtask
 
   initial begin
@@ -331,8 +342,9 @@ module zcal_dac_tb;
     if (op == READ) reads_pending--;
   endtask
 
-  function automatic logic [15:0] start_arg(int shift, int settle);
-    return {4'd0, 4'(settle), 3'd0, 5'(shift)};
+  // A new tone session (bit 12) takes the next record start as the phase reference
+  function automatic logic [15:0] start_arg(int shift, int settle, bit session = 0);
+    return {3'd0, session, 4'(settle), 3'd0, 5'(shift)};
   endfunction
 
   function automatic logic [15:0] trim_arg(int index, int value);
@@ -425,7 +437,7 @@ module zcal_dac_tb;
   endtask
 
   task automatic check_response(int index, string name, int first_record, int shift, int table_index,
-                                logic [3:0] flags, int cycles, bit data);
+                                logic [4:0] flags, int cycles, bit data);
     logic [39:0] expected [24];
     logic [39:0] status;
     logic [39:0] mask;
@@ -434,10 +446,10 @@ module zcal_dac_tb;
       fail($sformatf("%s: response %0d missing", name, index));
       return;
     end
-    status = {20'd0, 10'(cycles), 5'(shift), |flags, flags};
+    status = {19'd0, flags[4], 10'(cycles), 5'(shift), |flags, flags[3:0]};
     mask = cycles < 0 ? ~(40'h3FF << 10) : '1;
     check((beats[25 * index] & mask) == (status & mask),
-          $sformatf("%s: status beat 0x%05h, expected 0x%05h", name, beats[25 * index], status));
+          $sformatf("%s: status beat 0x%06h, expected 0x%06h", name, beats[25 * index], status & mask));
     if (data) begin
       reference(first_record, shift, table_index, expected);
       for (int i = 0; i < 24; i++) begin
@@ -449,19 +461,19 @@ module zcal_dac_tb;
       end
       check(mismatches == 0, $sformatf("%s: %0d of 24 accumulators wrong", name, mismatches));
     end
-    $display("%t %s: response %0d checked, status 0x%05h%s", $realtime, name, index, beats[25 * index],
+    $display("%t %s: response %0d checked, status 0x%06h%s", $realtime, name, index, beats[25 * index],
              data ? $sformatf(", records %0d to %0d", first_record, first_record + (1 << shift) - 1) : "");
   endtask
 
   // Status flag checks
-  task automatic expect_error(string name, longint event_edge);
+  task automatic expect_error(string name, longint event_edge, int limit = 4);
     int waited = 0;
-    while (!sts_error && waited < 6) begin
+    while (!sts_error && waited < limit + 2) begin
       tick();
       waited++;
     end
     check(sts_error, $sformatf("%s: sts_error not raised", name));
-    check(error_rise > event_edge && error_rise <= event_edge + 4,
+    check(error_rise > event_edge && error_rise <= event_edge + limit,
           $sformatf("%s: sts_error rose at edge %0d, event at %0d", name, error_rise, event_edge));
   endtask
 
@@ -589,15 +601,15 @@ module zcal_dac_tb;
     isolated_pass("S0 settle0", 0, 0, 0, 1, 0);
     check(error_rise < 0, "results: sts_error raised by valid cycles outside a record");
 
-    $display("%t results: records with gaps", $realtime);
-    hole_period = 9;
+    $display("%t results: records one and two slots apart", $realtime);
+    record_gap = 128;
     isolated_pass("S1 settle2", 1, 2, 0, 1, 1);
-    hole_period = 0;
+    record_gap = 0;
     isolated_pass("S3 settle2", 3, 2, 0, 0, 1);
     isolated_pass("S2 settle1", 2, 1, 0, 1, 1);
-    hole_period = 5;
+    record_gap = 256;
     isolated_pass("S3 settle0", 3, 0, 0, 1, 1);
-    hole_period = 0;
+    record_gap = 0;
 
     $display("%t results: new twiddle table while idle", $realtime);
     load_table(1);
@@ -614,6 +626,8 @@ module zcal_dac_tb;
     int falls;
     int firsts [3];
 
+    // Leave an idle slot between records, so that every half is released before the next record starts
+    record_gap = 128;
     stream_on = 1;
     wait_index(40);
     r = record_number;
@@ -700,7 +714,7 @@ module zcal_dac_tb;
     repeat (100) tick();
 
     $display("%t errors: refused opcodes", $realtime);
-    for (int op = 6; op < 16; op++) begin
+    for (int op = 7; op < 16; op++) begin
       issue(4'(op), 16'($urandom), captured);
       expect_error($sformatf("opcode %0d", op), captured);
       clear_errors($sformatf("opcode %0d", op));
@@ -773,6 +787,7 @@ module zcal_dac_tb;
     $display("%t errors: short record while settling", $realtime);
     start_and_read(0, 2, first, captured);
     length_override = 100;
+    pad_override = 1;
     wait_record(first - 1, 2);
     expect_error("short record", record_first[first - 1]);
     wait_response(4, 3000);
@@ -782,6 +797,7 @@ module zcal_dac_tb;
     $display("%t errors: long record while averaging", $realtime);
     start_and_read(1, 0, first, captured);
     length_override = 131;
+    pad_override = 1;
     wait_record(first, 129);
     expect_error("long record", record_overrun[first]);
     wait_response(5, 3000);
@@ -793,6 +809,7 @@ module zcal_dac_tb;
     wait_record(first + 1, 40);
     issue(START, start_arg(0, 1), captured);
     length_override = 90;
+    pad_override = 1;
     wait_record(first + 3, 2);
     expect_error("short record in two passes", record_first[first + 3]);
     wait_response(6, 3000);
@@ -870,6 +887,7 @@ module zcal_dac_tb;
     wait_index(40);
     r = record_number;
     length_override = 70;
+    pad_override = 1;
     clear_record = r + 2;
     clear_index = 0;
     wait_record(r + 2, 8);
@@ -881,6 +899,7 @@ module zcal_dac_tb;
     wait_index(40);
     r = record_number;
     length_override = 130;
+    pad_override = 1;
     clear_record = r + 1;
     clear_index = 128;
     wait_record(r + 2, 8);
@@ -974,6 +993,299 @@ module zcal_dac_tb;
     check(!sts_error, "trims: sts_error raised");
   endtask
 
+  // Record starts off the 128-cycle grid
+  // The slip flag is given 8 edges, because the specification sets no latency for it.
+  task automatic test_slip();
+    int first;
+    int r;
+    longint captured;
+
+    stream_on = 1;
+    repeat (100) tick();
+
+    // Case 1: lost cycles in mid-pass, and the session's slip bit
+    $display("%t slip: two lost cycles between records while a pass averages", $realtime);
+    wait_index(40);
+    first = record_number + 2;
+    issue(START, start_arg(1, 1, 1), captured);
+    command(READ, 0);
+    wait_record(first, 20);
+    gap_once = 2;
+    wait_record(first + 1, 2);
+    expect_error("slip in averaging", record_first[first + 1], 8);
+    wait_response(0, 3000);
+    check_response(0, "slip in averaging", 0, 1, 0, SLIP, ANY_CYCLES, 0);
+    clear_errors("slip in averaging");
+
+    $display("%t slip: a pass of the same session is marked without a new slip", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 0), captured);
+    command(READ, 0);
+    wait_response(1, 3000);
+    check(!sts_error && error_rise < captured, "slip: sts_error raised without a new slip");
+    check_response(1, "same session", first, 0, 0, SLIP, PASS_CYCLES, 1);
+
+    $display("%t slip: a new session clears the slip bit", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 1), captured);
+    command(READ, 0);
+    wait_response(2, 3000);
+    check_response(2, "new session", first, 0, 0, GOOD, PASS_CYCLES, 1);
+
+    $display("%t slip: two lost cycles before the first record of a pass in the same session", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 0), captured);
+    command(READ, 0);
+    gap_once = 2;
+    wait_record(first, 2);
+    expect_error("slip before the first record", record_first[first], 8);
+    wait_response(3, 3000);
+    check_response(3, "slip before the first record", first, 0, 0, SLIP, PASS_CYCLES, 1);
+    clear_errors("slip before the first record");
+
+    $display("%t slip: the same gap before the first record of a new session", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 1), captured);
+    command(READ, 0);
+    gap_once = 2;
+    wait_record(first, 2);
+    expect_no_error("gap before a new session", 10);
+    wait_response(4, 3000);
+    check_response(4, "gap before a new session", first, 0, 0, GOOD, PASS_CYCLES, 1);
+
+    $display("%t slip: one and two idle slots between records in a pass", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(2, 0, 0), captured);
+    command(READ, 0);
+    gap_once = 128;
+    wait_record(first, 2);
+    gap_once = 256;
+    wait_record(first + 1, 2);
+    gap_once = 128;
+    wait_response(5, 6000);
+    check(!sts_error && error_rise < captured, "slip: idle slots raised sts_error");
+    check_response(5, "idle slots", first, 2, 0, GOOD, PASS_CYCLES, 1);
+
+    $display("%t slip: a short record off the grid is also a slip", $realtime);
+    wait_index(40);
+    first = record_number + 2;
+    issue(START, start_arg(0, 1, 1), captured);
+    command(READ, 0);
+    length_override = 100;
+    wait_record(first, 2);
+    expect_error("short record off the grid", record_first[first], 8);
+    wait_response(6, 3000);
+    check_response(6, "short and slip", 0, 0, 0, SHORT | SLIP, PASS_CYCLES, 0);
+    clear_errors("short record off the grid");
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 1), captured);
+    command(READ, 0);
+    wait_response(7, 3000);
+    check_response(7, "new session after the short record", first, 0, 0, GOOD, PASS_CYCLES, 1);
+
+    $display("%t slip: a slip between passes marks the next pass of the session", $realtime);
+    wait_index(40);
+    r = record_number;
+    gap_once = 2;
+    wait_record(r + 1, 2);
+    expect_error("slip while idle", record_first[r + 1], 8);
+    check(!sts_busy, "slip: partition busy after a slip while idle");
+    clear_errors("slip while idle");
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 0), captured);
+    command(READ, 0);
+    wait_response(8, 3000);
+    check_response(8, "after an idle slip", first, 0, 0, SLIP, PASS_CYCLES, 1);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 1), captured);
+    command(READ, 0);
+    wait_response(9, 3000);
+    check_response(9, "new session after an idle slip", first, 0, 0, GOOD, PASS_CYCLES, 1);
+    check(!sts_error, "slip: sts_error left set");
+  endtask
+
+  // Case 2: a short record while a pass only correlates and the next one settles
+  // The short record is padded to its slot, so that only SHORT can mark the passes.
+  task automatic test_correlating();
+    int first;
+    int target;
+    int index;
+    longint captured;
+
+    stream_on = 1;
+    repeat (100) tick();
+
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      index = responses;
+      wait_index(40);
+      first = record_number + 1;
+      target = sweep == 0 ? first + 1 : first + PASS_RECORDS;
+      $display("%t correlating: pass A averages record %0d, record %0d in its correlation is short", $realtime, first, target);
+      issue(START, start_arg(0, 0, 1), captured);
+      command(READ, 0);
+      if (target == first + 1) begin
+        wait_record(first, 10);
+        length_override = 100;
+        pad_override = 1;
+      end
+
+      // Start B once A has averaged; B settles through all of A's correlation
+      wait_record(first + 1, 10);
+      check(sts_done && done_rise == record_last[first] + 4 && !sts_error,
+            $sformatf("correlating: A did not finish averaging cleanly (sts_done rose at edge %0d)", done_rise));
+      issue(START, start_arg(0, PASS_RECORDS + 1), captured);
+      if (target != first + 1) begin
+        wait_record(target - 1, 10);
+        length_override = 100;
+        pad_override = 1;
+      end
+
+      wait_record(target + 1, 2);
+      expect_error("short record in A's correlation", record_first[target + 1]);
+      wait_response(index, 3000);
+      check_response(index, "A, short record while correlating", 0, 0, 0, SHORT, ANY_CYCLES, 0);
+      command(READ, 0);
+      wait_response(index + 1, 4000);
+      check_response(index + 1, "B, settling", 0, 0, 0, SHORT, PASS_CYCLES, 0);
+      clear_errors("short record in A's correlation");
+    end
+
+    isolated_pass("after the short records", 0, 0, 0, 1, 1);
+  endtask
+
+  // Case 3: CANCEL while idle, settling, averaging, correlating and waiting for the result buffer
+  task automatic cancel_check(string name, longint captured, bit error_before, int strobes_before);
+    while (edge_count < captured + 8) tick();
+    check(!sts_busy && sts_done, $sformatf("%s: sts_busy %b sts_done %b 8 cycles after CANCEL", name, sts_busy, sts_done));
+    check(busy_fall < 0 || busy_fall <= captured + 8, $sformatf("%s: sts_busy fell at edge %0d, CANCEL at %0d", name, busy_fall, captured));
+    check(sts_error == error_before, $sformatf("%s: CANCEL changed sts_error to %b", name, sts_error));
+    check(strobes == strobes_before, $sformatf("%s: CANCEL pulsed trim_update", name));
+  endtask
+
+  task automatic cancel_pass(string name);
+    longint captured;
+    bit error_before = sts_error;
+    int strobes_before = strobes;
+    logic [239:0] trims_before = trim_value;
+    issue(CANCEL, 16'($urandom), captured);
+    reads_pending = 0;
+    cancel_check(name, captured, error_before, strobes_before);
+    check(trim_value == trims_before, $sformatf("%s: CANCEL moved trim_value", name));
+  endtask
+
+  task automatic test_cancel();
+    int first;
+    int r;
+    int b_end;
+    int waited;
+    longint captured;
+    logic [239:0] expected;
+
+    stream_on = 1;
+    repeat (100) tick();
+
+    $display("%t cancel: while idle", $realtime);
+    cancel_pass("idle");
+    repeat (8) tick();
+    check(busy_rise < 0 && !sts_error, "cancel: CANCEL while idle had an effect");
+
+    $display("%t cancel: while averaging, with a READ waiting and an error flag set", $realtime);
+    command(WRITE_TRIM, trim_arg(4, 10'h0AB));
+    command(COMMIT, 0);
+    command(WRITE_TRIM, trim_arg(7, 10'h155));
+    refused(4'd9, 16'($urandom), captured);
+    expect_error("opcode 9 before CANCEL", captured);
+    expected = trim_value;
+    wait_index(40);
+    first = record_number + 2;
+    issue(START, start_arg(2, 1, 1), captured);
+    command(READ, 0);
+    wait_record(first + 1, 60);
+    check(sts_busy && !sts_done, "cancel: pass not averaging");
+    cancel_pass("averaging");
+    repeat (1200) tick();
+    check(responses == 0 && !sts_busy, "cancel: the cancelled pass or its READ was answered");
+    check(sts_error, "cancel: error flag lost after CANCEL");
+    clear_errors("cancel while averaging");
+    isolated_pass("after CANCEL while averaging", 0, 0, 0, 1, 1);
+    check(!sts_error, "cancel: READ after an abandoned READ refused");
+    issue(COMMIT, 0, captured);
+    tick();
+    expected[79:70] = 10'h155;
+    check(trim_update && trim_value == expected && trim_value[49:40] == 10'h0AB,
+          "cancel: shadow or active trims lost at CANCEL");
+
+    $display("%t cancel: while settling, WRITE_TRIM and COMMIT in the next cycles", $realtime);
+    wait_index(40);
+    issue(START, start_arg(0, 2, 1), captured);
+    command(READ, 0);
+    wait_index(60);
+    begin
+      int strobes_before = strobes;
+      check(sts_busy && !sts_done, "cancel: pass not settling");
+      issue(CANCEL, 16'($urandom), captured);
+      reads_pending = 0;
+      command(WRITE_TRIM, trim_arg(2, 10'h2F0));
+      command(COMMIT, 0);
+      tick();
+      check(trim_update && trim_value[29:20] == 10'h2F0, "cancel: COMMIT after CANCEL not seen");
+      cancel_check("settling", captured, 0, strobes_before + 1);
+      expect_no_error("COMMIT after CANCEL", 4);
+    end
+    repeat (1000) tick();
+    check(responses == 1, "cancel: the cancelled pass was answered");
+
+    $display("%t cancel: while correlating, with a READ waiting", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 1), captured);
+    command(READ, 0);
+    wait_record(first + 1, 20);
+    check(sts_busy && sts_done, "cancel: pass not correlating");
+    cancel_pass("correlating");
+    repeat (800) tick();
+    check(responses == 1 && !sts_error, "cancel: the cancelled pass was answered");
+
+    $display("%t cancel: two passes done, one waiting for the result buffer", $realtime);
+    wait_index(40);
+    r = record_number;
+    issue(START, start_arg(0, 0, 1), captured);
+    wait_record(r + 2, 30);
+    issue(START, start_arg(0, 0), captured);
+    b_end = (r + 4 > r + 2 + PASS_RECORDS ? r + 4 : r + 2 + PASS_RECORDS) + PASS_RECORDS - 1;
+    wait_record(b_end + 6, 30);
+    check(sts_busy && responses == 1, "cancel: B not waiting for the result buffer");
+    cancel_pass("waiting for the buffer");
+    command(READ, 0);
+    repeat (600) tick();
+    check(responses == 1 && !sts_error, "cancel: READ after CANCEL answered from the abandoned buffer, or refused");
+
+    $display("%t cancel: next pass starts as after reset", $realtime);
+    wait_index(40);
+    first = record_number + 1;
+    issue(START, start_arg(0, 0, 1), captured);
+    waited = 0;
+    tick();
+    while (!sts_done && waited < 400) begin
+      tick();
+      waited++;
+    end
+    check(done_rise == record_last[first] + 4,
+          $sformatf("cancel: averaging ended at edge %0d, record %0d ends at %0d", done_rise, first, record_last[first]));
+    wait_response(1, 3000);
+    check_response(1, "READ before START after CANCEL", first, 0, 0, GOOD, PASS_CYCLES, 1);
+    isolated_pass("after CANCEL", 1, 0, 0, 0, 1);
+    check(!sts_error, "cancel: sts_error raised");
+  endtask
+
   // Watchdog
   task automatic watchdog(int limit_us);
     #(real'(limit_us) * 1000.0);
@@ -1010,6 +1322,9 @@ module zcal_dac_tb;
       "back_to_back": test_back_to_back();
       "errors": test_errors();
       "trims": test_trims();
+      "slip": test_slip();
+      "correlating": test_correlating();
+      "cancel": test_cancel();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 

@@ -20,6 +20,7 @@ module zcal_tb;
   localparam logic [11:0] MEAS_ADDR = 12'h068;
   localparam logic [11:0] MEAS_DATA_LO = 12'h06C;
   localparam logic [11:0] MEAS_DATA_HI = 12'h070;
+  localparam logic [11:0] LIMITS = 12'h074;
   localparam logic [11:0] TRIM = 12'h100;
 
   // CONTROL commands
@@ -36,9 +37,11 @@ module zcal_tb;
   localparam int LIMIT = 3;
   localparam int SINGULAR_BIT = 4;
   localparam int CLAMPED = 5;
+  localparam int ABORTED = 6;
 
   localparam logic [31:0] CONFIG_RESET = 32'h0800_3102;
   localparam logic [31:0] CONFIG_MASK = 32'h0F0F_7F1F;
+  localparam logic [31:0] LIMITS_RESET = 32'h0003_FFFF;
 
   // DAC sources
   localparam int SILENT = 0;
@@ -126,7 +129,10 @@ module zcal_tb;
   // DAC settings
   int           source [4] = '{default: SILENT};
   int           latency [4] = '{default: 0};
-  int           gap_period [4] = '{default: 0};
+  int           idle_period [4] = '{default: 0};
+  int           record_cycles [4] = '{default: 128};
+  int           drop_count [4] = '{default: 0};
+  int           drop_length [4] = '{default: 0};
   int           tone_bin [8] = '{17, 49, 81, 113, 145, 177, 209, 241};
   real          offset_error [4][8];
   real          gain_error [4][8];
@@ -148,7 +154,10 @@ module zcal_tb;
       .trim_update   (trim_update[d]),
       .source        (source[d]),
       .latency       (latency[d]),
-      .gap_period    (gap_period[d]),
+      .idle_period   (idle_period[d]),
+      .record_cycles (record_cycles[d]),
+      .drop_count    (drop_count[d]),
+      .drop_length   (drop_length[d]),
       .tone_bin      (tone_bin),
       .offset_error  (offset_error[d]),
       .gain_error    (gain_error[d]),
@@ -197,7 +206,7 @@ module zcal_tb;
   int      session_base = 0;
   int      run_updates [4] = '{default: 0};
   logic [31:0] refused_bins [13] = '{0, 32, 64, 96, 128, 160, 192, 224, 256, 257, 32'h111, 32'hFFFF, 32'h8000_0011};
-  logic [11:0] unmapped [7] = '{12'h074, 12'h078, 12'h0FC, 12'h280, 12'h400, 12'h7FC, 12'hFFC};
+  logic [11:0] unmapped [7] = '{12'h078, 12'h07C, 12'h0FC, 12'h280, 12'h400, 12'h7FC, 12'hFFC};
   int unsigned random_state = 32'h1234_5678;
 
   initial begin
@@ -254,6 +263,44 @@ module zcal_tb;
       if (rst_n && rst_n_sampled && trim_value[d] != trim_previous[d] && !trim_update[d])
         fail($sformatf("trim%0d_value changed without trim%0d_update", d, d));
       trim_previous[d] <= trim_value[d];
+    end
+  end
+
+  // Follow the trims of each tone session
+  // The first strobe of a session carries the run's current trims. With check_perturbation set, the next six
+  // must move exactly one kind by +d s_p and then -d s_p, with no saturation or wrap.
+  bit           check_perturbation = 0;
+  int           session_strobes [4] = '{default: 0};
+  logic [239:0] session_nominal [4];
+  longint       strobe_cycle [4] = '{default: -1};
+
+  function automatic void check_perturbed(int d, int pass, logic [239:0] value);
+    int kind = (pass - 1) / 2;
+    int sign = pass % 2 == 1 ? 1 : -1;
+    int wrong = 0;
+    for (int t = 0; t < 24; t++) begin
+      int expected = trim_of(session_nominal[d], t);
+      if (t / 8 == kind) expected += sign * ((t % 2 == 0) ? 1 : -1) * perturb_step;
+      if (trim_of(value, t) != expected) begin
+        wrong++;
+        if (wrong <= 2)
+          fail($sformatf("DAC %0d pass %0d: trim %0d is %0d on the port, expected %0d (current %0d, d = %0d)", d, pass, t,
+                         trim_of(value, t), expected, trim_of(session_nominal[d], t), perturb_step));
+      end
+    end
+  endfunction
+
+  for (genvar d = 0; d < 4; d++) begin : session_monitor
+    always @(posedge clk) begin
+      if (tone_enable && !tone_enable_seen) session_strobes[d] = 0;
+      if (trim_update[d]) begin
+        strobe_cycle[d] = cycle;
+        if (tone_enable) begin
+          if (session_strobes[d] == 0) session_nominal[d] = trim_value[d];
+          else if (check_perturbation && session_strobes[d] <= 6) check_perturbed(d, session_strobes[d], trim_value[d]);
+          session_strobes[d]++;
+        end
+      end
     end
   end
 
@@ -392,6 +439,7 @@ module zcal_tb;
             $sformatf("session %0d used tone %0d, expected %0d", i, session_tone[(session_base + i) % 256], i % tones));
   endtask
 
+  // A RUN also commits the clamped trims once before its first tone session
   task automatic check_commits(int expected);
     for (int d = 0; d < 4; d++)
       check(update_count[d] - run_updates[d] == expected,
@@ -530,6 +578,7 @@ module zcal_tb;
   task automatic check_run_end(string name, output logic [31:0] status);
     read_reg(STATUS, status);
     check(!status[BUSY] && status[DONE], $sformatf("%s: STATUS 0x%08h after irq, expected DONE and not BUSY", name, status));
+    check(!status[ABORTED] && status[15:12] == 0, $sformatf("%s: STATUS 0x%08h shows an abort", name, status));
   endtask
 
   // Remaining mismatch of one DAC, in trim steps from its mean
@@ -651,7 +700,7 @@ module zcal_tb;
     check(data[23:16] >= 1 && data[23:16] <= 4, $sformatf("ITERATIONS %0d", data[23:16]));
     check(!data[SINGULAR_BIT] && !data[CLAMPED] && data[11:8] == 0, $sformatf("STATUS flags 0x%08h", data));
     check_session_order(2, data[23:16]);
-    check_commits(data[23:16] * (7 * 2 + 1));
+    check_commits(data[23:16] * (7 * 2 + 1) + 1);
     read_reg(PASS_INFO, data);
     check(data[23:16] == 0, $sformatf("REPEATS %0d", data[23:16]));
     check(data[9:0] == 512 / lanes, $sformatf("PASS_CYCLES %0d at S = 0", data[9:0]));
@@ -672,6 +721,7 @@ module zcal_tb;
   task automatic test_clamp();
     logic [31:0] data;
     logic [31:0] residuals [4];
+    logic [239:0] start_trims [4];
     set_analog(32'h1357_9bdf);
     offset_error[0][3] = 800.0;
     dead[3] = 8'b0010_0000;
@@ -682,6 +732,7 @@ module zcal_tb;
     write_trim_plan();
     program_loop(3, 3);
     write_reg(IRQ_ENABLE, 1);
+    check_perturbation = 1;
 
     $display("%t clamp: RUN with an offset beyond the trim range on DAC 0 and a dead sub-DAC on DAC 3", $realtime);
     start_run(RUN);
@@ -691,7 +742,7 @@ module zcal_tb;
     check(data[LIMIT] && !data[CONVERGED] && data[23:16] == 3, $sformatf("expected LIMIT after 3 iterations, STATUS 0x%08h", data));
     check(data[SINGULAR_BIT] && data[CLAMPED], $sformatf("expected SINGULAR and CLAMPED, STATUS 0x%08h", data));
     check_session_order(2, 3);
-    check_commits(3 * (7 * 2 + 1));
+    check_commits(3 * (7 * 2 + 1) + 1);
     expect_reg(CLAMP, 32'h8, "CLAMP_0");
     expect_reg(CLAMP + 4, 0, "CLAMP_1");
     expect_reg(CLAMP + 8, 0, "CLAMP_2");
@@ -719,6 +770,52 @@ module zcal_tb;
     for (int d = 0; d < 4; d++) expect_reg(RESIDUAL + 12'(4 * d), residuals[d], $sformatf("RESIDUAL_%0d after MEASURE", d));
     expect_reg(CLAMP, 32'h8, "CLAMP_0 after MEASURE");
     expect_reg(SINGULAR, 32'h2000_0000, "SINGULAR after MEASURE");
+
+    // Case 6: a larger perturbation step than the clamped trims allow
+    $display("%t clamp: gain trim 10 of DAC 1 at 507, then a RUN with d = 32", $realtime);
+    write_reg(TRIM + 12'(4 * (24 + 10)), 32'd507);
+    commit_trims();
+    for (int d = 0; d < 4; d++) start_trims[d] = trims_loaded[d];
+    check(trim_of(start_trims[1], 10) == 507 && trim_of(start_trims[0], 3) == -503,
+          $sformatf("clamp: start trims %0d and %0d, expected 507 and -503", trim_of(start_trims[1], 10), trim_of(start_trims[0], 3)));
+    program_loop(3, 5);
+    start_run(RUN);
+    begin
+      realtime deadline = $realtime + 20000.0;
+      while (update_count[1] == run_updates[1] && $realtime < deadline) @(posedge clk);
+    end
+    @(negedge clk);
+    check(update_count[1] > run_updates[1], "clamp: no trim strobe within 20 us of RUN");
+    $display("%t clamp: first strobe of the run, trim 10 of DAC 1 is %0d, trim 3 of DAC 0 is %0d", $realtime,
+             trim_of(update_value[1], 10), trim_of(update_value[0], 3));
+    for (int d = 0; d < 4; d++)
+      for (int t = 0; t < 24; t++) begin
+        int expected = trim_of(start_trims[d], t);
+        if (d == 1 && t == 10) expected = 479;
+        if (d == 0 && t == 3) expected = -479;
+        check(trim_of(update_value[d], t) == expected,
+              $sformatf("clamp: first strobe of the run carries trim %0d of DAC %0d = %0d, expected %0d", t, d,
+                        trim_of(update_value[d], t), expected));
+      end
+    expect_reg(TRIM + 12'(4 * (24 + 10)), 32'h1DF, "TRIM_1_10 at the start of the run");
+    expect_reg(TRIM + 12'(4 * 3), 32'h221, "TRIM_0_3 at the start of the run");
+    expect_reg(CLAMP, 32'h8, "CLAMP_0 at the start of the run");
+    expect_reg(CLAMP + 4, 32'h400, "CLAMP_1 at the start of the run");
+    expect_reg(CLAMP + 8, 0, "CLAMP_2 at the start of the run");
+    expect_reg(CLAMP + 12, 0, "CLAMP_3 at the start of the run");
+    wait_irq(400);
+    check_run_end("clamp d = 32", data);
+    $display("%t clamp: STATUS 0x%08h, trim 10 of DAC 1 ends at %0d", $realtime, data, trim_of(trims_loaded[1], 10));
+    check(data[LIMIT] && data[23:16] == 3, $sformatf("clamp d = 32: expected LIMIT after 3 iterations, STATUS 0x%08h", data));
+    check_commits(3 * (7 * 2 + 1) + 1);
+    check(trim_of(trims_loaded[1], 10) < 479 - 200, "clamp: gain trim 10 of DAC 1 did not move down from its clamp");
+    check(trim_of(trims_loaded[0], 3) == -479, $sformatf("DAC 0 offset trim 3 is %0d, expected -479", trim_of(trims_loaded[0], 3)));
+    expect_reg(CLAMP, 32'h8, "CLAMP_0 after the run with d = 32");
+    check_trim_registers("clamp d = 32");
+    check_mismatch(0, 3'b110, 1.5);
+    check_mismatch(1, 3'b111, 1.5);
+    check_mismatch(2, 3'b111, 1.5);
+    check_perturbation = 0;
   endtask
 
   // Solve case by playback
@@ -760,7 +857,7 @@ module zcal_tb;
     check(status[11:8] == 0, $sformatf("DAC_ERROR 0x%0h", status[11:8]));
     check(status[23:16] == params[13], $sformatf("ITERATIONS %0d, expected %0d", status[23:16], params[13]));
     check_session_order(tones, params[13]);
-    check_commits(params[13] * (7 * tones + 1));
+    check_commits(params[13] * (7 * tones + 1) + 1);
     read_reg(PASS_INFO, data);
     check(data[23:16] == 0, $sformatf("REPEATS %0d", data[23:16]));
     check(data[9:0] == 512 / lanes, $sformatf("PASS_CYCLES %0d", data[9:0]));
@@ -801,7 +898,7 @@ module zcal_tb;
     $display("%t registers: reset values", $realtime);
     read_reg(ID, data);
     lanes = data[2:0];
-    check((lanes == 1 || lanes == 2 || lanes == 4) && data[7:4] == 4 && data[15:8] == 1 && data[31:16] == 0 && data[3] == 0,
+    check((lanes == 1 || lanes == 2 || lanes == 4) && data[7:4] == 4 && data[15:8] == 2 && data[31:16] == 0 && data[3] == 0,
           $sformatf("ID reads 0x%08h", data));
     expect_reg(CONTROL, 0, "CONTROL");
     expect_reg(STATUS, 0, "STATUS");
@@ -810,6 +907,7 @@ module zcal_tb;
     expect_reg(ITER_LIMIT, 16, "ITER_LIMIT");
     expect_reg(THRESHOLD, 32'h1000, "THRESHOLD");
     expect_reg(PASS_INFO, 0, "PASS_INFO");
+    expect_reg(LIMITS, LIMITS_RESET, "LIMITS");
     for (int t = 0; t < 8; t++) expect_reg(TONE_BIN + 12'(4 * t), 32 * t + 17, $sformatf("TONE_BIN_%0d", t));
     for (int d = 0; d < 4; d++) begin
       expect_reg(RESIDUAL + 12'(4 * d), 0, $sformatf("RESIDUAL_%0d", d));
@@ -836,6 +934,10 @@ module zcal_tb;
     expect_reg(TEST, 5, "TEST");
     write_reg(MEAS_ADDR, 32'hFFFF_FEDC);
     expect_reg(MEAS_ADDR, 32'h2DC, "MEAS_ADDR");
+    write_reg(LIMITS, 32'hFFF5_1234);
+    expect_reg(LIMITS, 32'h0005_1234, "LIMITS");
+    write_reg(LIMITS, 32'h0000_0001);
+    expect_reg(LIMITS, 32'h0000_0001, "LIMITS with REPEAT_LIMIT 0");
     write_reg(TRIM + 12'(4 * 65), 32'hFFFF_FE01);
     expect_reg(TRIM + 12'(4 * 65), 32'h201, "TRIM_2_17");
     for (int t = 0; t < 8; t++) begin
@@ -861,6 +963,9 @@ module zcal_tb;
     expect_reg(CONFIG, config_word(0, 15, 7, 15, 1), "CONFIG after refused writes");
     expect_refused(1, ITER_LIMIT, 0, "ITER_LIMIT 0");
     expect_reg(ITER_LIMIT, 7, "ITER_LIMIT after a refused write");
+    expect_refused(1, LIMITS, 32'h0007_0000, "PASS_TIME 0");
+    expect_reg(LIMITS, 32'h0000_0001, "LIMITS after a refused write");
+    write_reg(LIMITS, LIMITS_RESET);
     write_reg(ITER_LIMIT, 255);
     expect_reg(ITER_LIMIT, 255, "ITER_LIMIT");
     write_reg(ITER_LIMIT, 1);
@@ -927,6 +1032,7 @@ module zcal_tb;
     expect_refused(1, THRESHOLD, 5, "THRESHOLD during a run");
     expect_refused(1, TONE_BIN + 12'h8, 19, "TONE_BIN_2 during a run");
     expect_refused(1, TRIM, 9, "TRIM_0_0 during a run");
+    expect_refused(1, LIMITS, 32'h0002_0010, "LIMITS during a run");
     expect_refused(0, MEAS_DATA_LO, 0, "MEAS_DATA_LO during a run");
     expect_refused(0, MEAS_DATA_HI, 0, "MEAS_DATA_HI during a run");
     expect_reg(TRIM, 32'(trim_plan[0]), "TRIM_0_0 during a run");
@@ -943,6 +1049,7 @@ module zcal_tb;
     check(data[9:0] == 512 / lanes, $sformatf("PASS_CYCLES %0d", data[9:0]));
     expect_reg(ITER_LIMIT, params[13], "ITER_LIMIT after the run");
     expect_reg(THRESHOLD, params[14], "THRESHOLD after the run");
+    expect_reg(LIMITS, LIMITS_RESET, "LIMITS after the run");
     expect_reg(TONE_BIN + 12'h8, params[2], "TONE_BIN_2 after the run");
     expect_reg(TRIM, 32'(trim_plan[0]), "TRIM_0_0 after the run");
     expect_reg(TEST, 2, "TEST");
@@ -1024,11 +1131,13 @@ module zcal_tb;
     expect_reg(TRIM + 12'(4 * 50), 0, "TRIM_2_2 after the core reset");
     expect_reg(TONE_BIN, 17, "TONE_BIN_0 after the core reset");
     expect_reg(PASS_INFO, 0, "PASS_INFO after the core reset");
+    expect_reg(LIMITS, LIMITS_RESET, "LIMITS after the core reset");
   endtask
 
   task automatic test_core_reset();
     logic [31:0] data;
     int bad [4];
+    real pulse_ns [2] = '{15.0, 4.0};
 
     load_measure_case();
     set_source(MEASURE_PLAYBACK);
@@ -1065,6 +1174,93 @@ module zcal_tb;
     check_run_end("core_reset", data);
     check(data[11:8] == 0, $sformatf("DAC_ERROR 0x%0h after the core reset", data[11:8]));
     check_measure_store(params[12], bad);
+
+    // Case 7: a RUN write in flight at a short core reset
+    // Step the reset over two pclk periods in 1.25 ns, so that it falls at every phase of pclk before and after
+    // the bridge raises its request, and repeat with a pulse shorter than one pclk period.
+    foreach (pulse_ns[i]) begin
+      bit completed;
+      bit open_at_release;
+      bit started;
+      int open_count = 0;
+      $display("%t core_reset: CONTROL.RUN in flight at a %.0f ns core reset", $realtime, pulse_ns[i]);
+      for (int step = 0; step < 20; step++) begin
+        real delay = 0.25 + 1.25 * step;
+        reset_under_write($sformatf("%.0f ns reset %.2f ns after the setup edge", pulse_ns[i], delay), delay, pulse_ns[i],
+                          completed, open_at_release, started);
+        if (open_at_release) open_count++;
+        if (completed || started) break;
+      end
+      check(open_count > 0, $sformatf("core_reset: no RUN write was still open when the core left a %.0f ns reset", pulse_ns[i]));
+      $display("%t core_reset: %0d accesses still open when the core left a %.0f ns reset", $realtime, open_count, pulse_ns[i]);
+    end
+
+    $display("%t core_reset: CONTROL.RUN in flight at a 300 ns core reset", $realtime);
+    begin
+      bit completed;
+      bit open_at_release;
+      bit started;
+      reset_under_write("300 ns reset", 0.5, 300.0, completed, open_at_release, started);
+    end
+  endtask
+
+  // Write CONTROL.RUN and pulse rst_n low during the access
+  // The pulse starts delay_ns after the pclk edge that samples the setup phase.
+  task automatic reset_under_write(input string name, input real delay_ns, input real low_ns,
+                                   output bit completed, output bit open_at_release, output bit started);
+    logic [31:0] data;
+    bit slverr;
+    realtime fall;
+    realtime rise;
+    realtime ready;
+    int strobes_before [4];
+    int sessions_before = tone_sessions;
+
+    for (int d = 0; d < 4; d++) strobes_before[d] = update_count[d];
+    @(posedge pclk);
+    #(0.5);
+    fork
+      begin
+        apb_transfer(1, CONTROL, RUN, data, slverr);
+        ready = $realtime - 1.0;
+      end
+      begin
+        @(posedge pclk);
+        #(delay_ns);
+        rst_n = 0;
+        fall = $realtime;
+        #(low_ns);
+        rst_n = 1;
+        rise = $realtime;
+      end
+    join
+    completed = ready < fall;
+    open_at_release = ready > rise + 2.0 * period_ns + 0.5;
+
+    // Watch for any sign of a run
+    repeat (1200) @(posedge clk);
+    started = tone_sessions != sessions_before;
+    for (int d = 0; d < 4; d++) begin
+      if (update_count[d] - strobes_before[d] != 1) started = 1;
+      check(update_count[d] - strobes_before[d] == 1,
+            $sformatf("%s: trim%0d_update pulsed %0d times after the reset", name, d, update_count[d] - strobes_before[d]));
+    end
+    check(tone_sessions == sessions_before, $sformatf("%s: tone_enable rose after the reset", name));
+    read_reg(STATUS, data);
+    if (data[BUSY]) started = 1;
+    check(!data[BUSY] && !data[DONE], $sformatf("%s: STATUS 0x%08h after the reset, a run started", name, data));
+    if (!completed)
+      check(slverr, $sformatf("%s: write in flight at the core reset ended without apb_slverr", name));
+    if (!completed && low_ns > 100.0)
+      check(ready - fall <= 80.0, $sformatf("%s: access ended %.1f ns after the core reset", name, ready - fall));
+    $display("%t %s: apb_ready %.1f ns after rst_n rose, slverr %0d, run started %0d", $realtime, name, ready - rise,
+             slverr, started);
+    if (started) begin
+      rst_n = 0;
+      repeat (4) @(posedge pclk);
+      rst_n = 1;
+      repeat (10) @(posedge pclk);
+    end
   endtask
 
   // APB reset alone in mid-run
@@ -1150,16 +1346,17 @@ module zcal_tb;
 
     load_measure_case();
     set_source(MEASURE_PLAYBACK);
-    gap_period[3] = 7;
+    // Leave one idle record slot, with a stray start in it, after every fifth record of DAC 3
+    idle_period[3] = 5;
     program_params(params[8]);
     write_reg(IRQ_ENABLE, 1);
 
     check(params[12] >= 2, "the records test needs at least two tones");
 
-    // Spoil tone 0 four times on DAC 1, which exhausts its three repeats
-    $display("%t records: MEASURE with short records on DAC 1 and a long one on DAC 2", $realtime);
+    // Spoil tone 0 twice on DAC 1, so that its third session is clean
+    $display("%t records: MEASURE with short records on DAC 1, a long one on DAC 2 and idle slots on DAC 3", $realtime);
     start_run(MEASURE);
-    for (int session = 1; session <= 4; session++) begin
+    for (int session = 1; session <= 2; session++) begin
       wait_session(session);
       wait_cycles(200);
       inject_length[1] = 64;
@@ -1172,8 +1369,8 @@ module zcal_tb;
     end
 
     // Spoil tone 1 once on DAC 2
-    wait_session(5);
-    check(session_tone[(session_base + 4) % 256] == 1, "tone 0 was repeated more than three times");
+    wait_session(4);
+    check(session_tone[(session_base + 3) % 256] == 1, "tone 0 was repeated more than twice");
     wait_cycles(200);
     inject_length[2] = 168;
     inject_count[2]++;
@@ -1183,11 +1380,11 @@ module zcal_tb;
     check_run_end("records", data);
     check(data[11:8] == 4'b0110, $sformatf("DAC_ERROR 0x%0h after the run, expected 0x6", data[11:8]));
     read_reg(PASS_INFO, data);
-    check(data[23:16] == 4, $sformatf("REPEATS %0d, expected 4", data[23:16]));
-    check(tone_sessions - session_base == params[12] + 4,
-          $sformatf("%0d tone sessions, expected %0d", tone_sessions - session_base, params[12] + 4));
+    check(data[23:16] == 3, $sformatf("REPEATS %0d, expected 3", data[23:16]));
+    check(tone_sessions - session_base == params[12] + 3,
+          $sformatf("%0d tone sessions, expected %0d", tone_sessions - session_base, params[12] + 3));
     for (int i = 0; i < tone_sessions - session_base; i++) begin
-      int expected = i < 4 ? 0 : i < 6 ? 1 : i - 4;
+      int expected = i < 3 ? 0 : i < 5 ? 1 : i - 3;
       check(session_tone[(session_base + i) % 256] == expected,
             $sformatf("session %0d used tone %0d, expected %0d", i, session_tone[(session_base + i) % 256], expected));
     end
@@ -1196,9 +1393,9 @@ module zcal_tb;
     read_reg(STATUS, data);
     check(data[11:8] == 0, $sformatf("DAC_ERROR 0x%0h after CLEAR_ERRORS", data[11:8]));
 
-    // Skip DAC 1 in tone 0, whose last session kept a spoiled pass
+    // The last session of every tone was clean
     for (int i = 0; i < 256; i++) expected_words[i] = measure_expect[i];
-    check_store(0, params[12], 64 * 1 + 8 * 0, bad);
+    check_store(0, params[12], -1, bad);
 
     // Flag records outside a run on the other two DACs
     $display("%t records: short record on DAC 0 and long record on DAC 3 while idle", $realtime);
@@ -1264,6 +1461,140 @@ module zcal_tb;
     check_measure_store(params[12], bad);
   endtask
 
+
+  // Tones of the sessions of a run, in order
+  task automatic check_session_tones(string name, int expected [$]);
+    int count = tone_sessions - session_base;
+    check(count == expected.size(), $sformatf("%s: %0d tone sessions, expected %0d", name, count, expected.size()));
+    for (int i = 0; i < count && i < expected.size() && i < 256; i++)
+      check(session_tone[(session_base + i) % 256] == expected[i],
+            $sformatf("%s: session %0d used tone %0d, expected %0d", name, i, session_tone[(session_base + i) % 256], expected[i]));
+  endtask
+
+  // Case 4: two cycles lost between two records in mid-session
+  task automatic test_slip();
+    logic [31:0] data;
+    int iterations;
+    int tones [$];
+
+    set_analog(32'h2468_ace1);
+    program_loop(4, 2);
+    write_reg(IRQ_ENABLE, 1);
+    check_perturbation = 1;
+
+    $display("%t slip: RUN, DAC 2 loses two cycles between records in the first tone session", $realtime);
+    start_run(RUN);
+    wait_session(1);
+    wait_cycles(1500);
+    check(tone_enable && tone_sessions == session_base + 1, "slip: first tone session over before the lost cycles");
+    drop_length[2] = 2;
+    drop_count[2]++;
+    poll_trims(300, 0);
+    check_run_end("slip", data);
+    iterations = data[23:16];
+    $display("%t slip: STATUS 0x%08h, %0d iterations", $realtime, data, iterations);
+    check(data[CONVERGED] && !data[LIMIT], "slip: run did not end CONVERGED");
+    check(data[11:8] == 4'b0100, $sformatf("slip: DAC_ERROR 0x%0h, expected 0x4", data[11:8]));
+    read_reg(PASS_INFO, data);
+    check(data[23:16] == 1, $sformatf("slip: REPEATS %0d, expected 1", data[23:16]));
+    tones = '{0, 0, 1};
+    for (int i = 1; i < iterations; i++) tones = {tones, 0, 1};
+    check_session_tones("slip", tones);
+    check_commits(iterations * (7 * 2 + 1) + 7 + 1);
+    for (int d = 0; d < 4; d++) begin
+      read_reg(RESIDUAL + 12'(4 * d), data);
+      check(data < 8000, $sformatf("slip: RESIDUAL_%0d %0d not below the threshold", d, data));
+    end
+    check_trim_registers("slip");
+    for (int d = 0; d < 4; d++) check_mismatch(d, 3'b111, 1.5);
+    write_reg(CONTROL, CLEAR_ERRORS);
+    wait_status(BUSY, 0, 5);
+    check_perturbation = 0;
+  endtask
+
+  // Run status after an abort
+  task automatic check_abort(string name, int iterations, int repeats, logic [239:0] trims [4]);
+    logic [31:0] data;
+    check(tone_enable == 0, $sformatf("%s: tone_enable high after the abort", name));
+    read_reg(STATUS, data);
+    $display("%t %s: STATUS 0x%08h", $realtime, name, data);
+    check(!data[BUSY] && data[DONE] && data[ABORTED] && !data[CONVERGED] && !data[LIMIT],
+          $sformatf("%s: STATUS 0x%08h, expected DONE and ABORTED only", name, data));
+    check(data[15:12] == 4'b1000, $sformatf("%s: ABORT_DAC 0x%0h, expected 0x8", name, data[15:12]));
+    check(data[23:16] == iterations, $sformatf("%s: ITERATIONS %0d, expected %0d", name, data[23:16], iterations));
+    read_reg(PASS_INFO, data);
+    check(data[23:16] == repeats, $sformatf("%s: REPEATS %0d, expected %0d", name, data[23:16], repeats));
+    for (int d = 0; d < 4; d++)
+      for (int t = 0; t < 24; t++)
+        check(trim_value[d][10*t +: 10] == trims[d][10*t +: 10] && trims_loaded[d][10*t +: 10] == trims[d][10*t +: 10],
+              $sformatf("%s: trim %0d of DAC %0d is %0d on the port, expected the current %0d", name, t, d,
+                        trim_of(trim_value[d], t), trim_of(trims[d], t)));
+    check_trim_registers(name);
+  endtask
+
+  // Case 5: a stopped stream and a stream of short records on DAC 3
+  task automatic test_abort();
+    logic [31:0] data;
+    logic [239:0] current [4];
+    longint stop_cycle;
+    int tones [$];
+
+    set_analog(32'h0bad_cafe);
+    program_loop(4, 2);
+    write_reg(THRESHOLD, 0);
+    write_reg(LIMITS, 32'h0003_0003);
+    expect_reg(LIMITS, 32'h0003_0003, "LIMITS");
+    write_reg(IRQ_ENABLE, 1);
+    check_perturbation = 1;
+
+    // Stop DAC 3 during the gain + pass of the first session of iteration 2
+    $display("%t abort: RUN with PASS_TIME 3, DAC 3 stops in iteration 2", $realtime);
+    start_run(RUN);
+    wait_session(3);
+    while (session_strobes[0] < 4 && tone_enable) @(posedge clk);
+    wait_cycles(300);
+    check(tone_enable && session_strobes[0] == 4, "abort: gain + pass of iteration 2 not reached");
+    for (int d = 0; d < 4; d++) current[d] = session_nominal[d];
+    check(trim_value[0] != current[0], "abort: DAC 0 not on perturbed trims when the stream stops");
+    source[3] = SILENT;
+    stop_cycle = cycle;
+    wait_irq(60);
+    $display("%t abort: irq %0d cycles after DAC 3 stopped", $realtime, cycle - stop_cycle);
+    check(cycle - stop_cycle <= 3 * 1024 + 2500, $sformatf("abort: %0d cycles from the stop to irq, PASS_TIME is 3,072", cycle - stop_cycle));
+    for (int d = 0; d < 4; d++)
+      check(strobe_cycle[d] > stop_cycle, $sformatf("abort: no commit on DAC %0d after the stream stopped", d));
+    check_abort("stopped stream", 1, 0, current);
+
+    // Spoil every record of DAC 3 and let two repeats go by
+    $display("%t abort: RUN with REPEAT_LIMIT 2, every record of DAC 3 is 127 valid cycles", $realtime);
+    source[3] = ANALOG;
+    record_cycles[3] = 127;
+    write_reg(CONTROL, CLEAR_ERRORS);
+    wait_status(BUSY, 0, 5);
+    write_reg(LIMITS, 32'h0002_0003);
+    start_run(RUN);
+    wait_irq(60);
+    read_reg(STATUS, data);
+    check(data[11] == 1, $sformatf("abort: DAC_ERROR 0x%0h, expected bit 3", data[11:8]));
+    tones = '{0, 0, 0};
+    check_session_tones("short records", tones);
+    check_commits(3 * 7 + 1 + 1);
+    check_abort("short records", 0, 2, current);
+
+    // A measurement after the aborts clears ABORTED
+    $display("%t abort: MEASURE with clean streams and LIMITS at reset", $realtime);
+    record_cycles[3] = 128;
+    write_reg(LIMITS, LIMITS_RESET);
+    wait_cycles(1000);
+    write_reg(CONTROL, CLEAR_ERRORS);
+    wait_status(BUSY, 0, 5);
+    start_run(MEASURE);
+    wait_irq(60);
+    check_run_end("abort MEASURE", data);
+    check(data[11:8] == 0 && data[23:16] == 0, $sformatf("abort: STATUS 0x%08h after MEASURE", data));
+    check_perturbation = 0;
+  endtask
+
   // Watchdog
   task automatic watchdog(int limit_us);
     #(real'(limit_us) * 1000.0);
@@ -1287,7 +1618,9 @@ module zcal_tb;
       "workload": limit_us = 400;
       "calibrate": limit_us = 300;
       "solve", "solve_s1": limit_us = 800;
-      "clamp": limit_us = 400;
+      "clamp": limit_us = 500;
+      "slip": limit_us = 300;
+      "abort": limit_us = 200;
       default: limit_us = 600;
     endcase
 
@@ -1320,6 +1653,8 @@ module zcal_tb;
       "records": test_records();
       "twiddle_drop": test_twiddle_drop();
       "clamp": test_clamp();
+      "slip": test_slip();
+      "abort": test_abort();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
 
