@@ -14,7 +14,7 @@ DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib
 .DELETE_ON_ERROR:
 .PHONY: all place check FORCE \
 	dac-synth dac-floorplan dac-place dac-scan dac-cts dac-route dac-final dac-views dac-png dac-final-png \
-	dac-shift top-synth top-floorplan top-place top-png
+	dac-shift top-synth top-floorplan top-place top-png top-scan top-cts top-route top-final top-final-png
 
 all: place
 place: dac-place top-place
@@ -26,6 +26,11 @@ dac-scan: $(BUILD)/zcal_dac/3_scan.odb
 dac-cts: $(BUILD)/zcal_dac/4_cts.odb
 dac-route: $(BUILD)/zcal_dac/5_route.odb
 dac-final: $(BUILD)/zcal_dac/6_final.gds
+top-scan: $(BUILD)/zcal_top/3_scan.odb
+top-cts: $(BUILD)/zcal_top/4_cts.odb
+top-route: $(BUILD)/zcal_top/5_route.odb
+top-final: $(BUILD)/zcal_top/6_final.gds
+top-final-png: $(BUILD)/zcal_top/6_final.png
 top-synth: $(BUILD)/zcal_top/1_synth.v
 top-floorplan: $(BUILD)/zcal_top/2_floorplan.odb
 top-place: $(BUILD)/zcal_top/3_place.odb
@@ -67,14 +72,16 @@ define run_stage
 endef
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+DAC_RTL_FILES = $(addprefix $(RTL_DIR)/,$(notdir $(shell python3 -c \
+	'import json; print(" ".join(json.load(open("designs/zcal_dac.json"))["files"]))')))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 FLOOR_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/straps.tcl flow/lib/scan.tcl
 PLACE_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/ports.tcl flow/lib/reports.tcl
 
-# Per level: $(1) level
+# Per level: $(1) level, $(2) and $(3) partition views for the floorplan and placement, $(4) the level's RTL
 define level_rules
-$(BUILD)/$(1)/1_synth.hash: $(RTL_FILES) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(KIT_COPY)/.unpacked FORCE
+$(BUILD)/$(1)/1_synth.hash: $(4) flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(KIT_COPY)/.unpacked FORCE
 	$$(call stamp,$(RTL_DIR),flow/$(1)/setup.tcl)
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
@@ -96,51 +103,59 @@ $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.odb scripts/layout_png.py
 	python3 scripts/layout_png.py --def $(BUILD)/$(1)/3_place.def --png $$@ $$$$(cat $(BUILD)/$(1)/lefs.txt)
 endef
 
-$(eval $(call level_rules,zcal_dac,,))
-$(eval $(call level_rules,zcal_top,$(DAC_VIEWS),$(DAC_MODELS)))
+$(eval $(call level_rules,zcal_dac,,,$(DAC_RTL_FILES)))
+$(eval $(call level_rules,zcal_top,$(DAC_VIEWS),$(DAC_MODELS),$(RTL_FILES)))
 
-# Partition back end: scan chains, clock tree, routing and the final layout
-DAC := $(BUILD)/zcal_dac
-BACK_SCRIPTS := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/reports.tcl flow/lib/corner_reports.tcl \
-	flow/zcal_dac/setup.tcl flow/zcal_dac/clock.tcl flow/constraints/zcal_dac_func.sdc
+# Back end per level: scan chains, clock tree, routing and the final layout. $(1) level, $(2) the
+# partition's views that the level reads, $(3) the GDS of its hardened blocks.
+BACK_SCRIPTS = flow/lib/kit.tcl flow/lib/common.tcl flow/lib/reports.tcl flow/lib/corner_reports.tcl \
+	flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/constraints/$(1)_func.sdc
 
-$(DAC)/3_scan.hash: $(DAC)/3_place.odb flow/lib/kit.tcl flow/lib/common.tcl flow/zcal_dac/setup.tcl flow/lib/stitch.tcl FORCE
-	$(call stamp)
+define backend_rules
+$(BUILD)/$(1)/3_scan.hash: $(BUILD)/$(1)/3_place.odb flow/lib/kit.tcl flow/lib/common.tcl flow/$(1)/setup.tcl flow/lib/stitch.tcl FORCE
+	$$(call stamp)
 
-$(DAC)/3_scan.odb $(DAC)/3_scan.v $(DAC)/3_scan_chains.txt &: $(DAC)/3_scan.hash
-	$(call run_stage,zcal_dac,3_scan,DESIGN=zcal_dac $(OPENROAD) flow/lib/stitch.tcl)
+$(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/3_scan.v $(BUILD)/$(1)/3_scan_chains.txt &: $(BUILD)/$(1)/3_scan.hash
+	$$(call run_stage,$(1),3_scan,DESIGN=$(1) $(OPENROAD) flow/lib/stitch.tcl)
 
-$(DAC)/4_cts.hash: $(DAC)/3_scan.odb $(BACK_SCRIPTS) flow/lib/cts.tcl FORCE
-	$(call stamp)
+$(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_scan.odb $(call BACK_SCRIPTS,$(1)) $(wildcard flow/$(1)/trunk.tcl) flow/lib/cts.tcl $(2) FORCE
+	$$(call stamp)
 
-$(DAC)/4_cts.odb: $(DAC)/4_cts.hash
-	$(call run_stage,zcal_dac,4_cts,DESIGN=zcal_dac $(OPENROAD) flow/lib/cts.tcl)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash
+	$$(call run_stage,$(1),4_cts,DESIGN=$(1) $(OPENROAD) flow/lib/cts.tcl)
 
-$(DAC)/5_route.hash: $(DAC)/4_cts.odb $(BACK_SCRIPTS) flow/lib/route.tcl FORCE
-	$(call stamp)
+$(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/4_cts.odb $(call BACK_SCRIPTS,$(1)) flow/lib/route.tcl $(2) FORCE
+	$$(call stamp)
 
-$(DAC)/5_route.odb: $(DAC)/5_route.hash
-	$(call run_stage,zcal_dac,5_route,DESIGN=zcal_dac $(OPENROAD) flow/lib/route.tcl)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
+	$$(call run_stage,$(1),5_route,DESIGN=$(1) $(OPENROAD) flow/lib/route.tcl)
 
-$(DAC)/6_final.hash: $(DAC)/5_route.odb $(BACK_SCRIPTS) flow/lib/final.tcl FORCE
-	$(call stamp)
+$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb $(call BACK_SCRIPTS,$(1)) flow/lib/final.tcl $(2) FORCE
+	$$(call stamp)
 
-$(DAC)/6_final.odb $(DAC)/6_final.def $(DAC)/6_final.v $(DAC)/6_final.spef &: $(DAC)/6_final.hash
-	$(call run_stage,zcal_dac,6_final,DESIGN=zcal_dac $(OPENROAD) flow/lib/final.tcl)
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
+	$$(call run_stage,$(1),6_final,DESIGN=$(1) $(OPENROAD) flow/lib/final.tcl)
 
 # Stream the GDS with the platform's layer map and cell layouts. The memories have no layout, so they
 # stay as empty cells.
-$(DAC)/6_final.gds: $(DAC)/6_final.def
-	$(call run_stage,zcal_dac,6_klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(KIT)/KLayout/asap7.lyt --output $(DAC)/klayout.lyt \
-	  --lef-files $$(cat $(DAC)/lefs.txt) --reference-dir $(DAC))
-	$(call run_stage,zcal_dac,6_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz \
-	  -rd design_name=zcal_dac -rd in_def=$(DAC)/6_final.def -rd tech_file=$(DAC)/klayout.lyt -rd layer_map= \
-	  -rd "in_files=$(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(3)
+	$$(call run_stage,$(1),6_klayout_tech,python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	  --lef-files $$$$(cat $(BUILD)/$(1)/lefs.txt) --reference-dir $(BUILD)/$(1))
+	$$(call run_stage,$(1),6_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/6_final.def -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	  -rd "in_files=$(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(3)" -rd seal_file= \
+	  -rd out_file=$$@ -r $(FLOW_HOME)/util/def2stream.py)
 
-$(DAC)/6_final.png: $(DAC)/6_final.def scripts/layout_png.py
-	python3 scripts/layout_png.py --def $(DAC)/6_final.def --png $@ $$(cat $(DAC)/lefs.txt)
+$(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.def scripts/layout_png.py
+	python3 scripts/layout_png.py --def $(BUILD)/$(1)/6_final.def --png $$@ $$$$(cat $(BUILD)/$(1)/lefs.txt)
+endef
+
+$(eval $(call backend_rules,zcal_dac,,))
+$(eval $(call backend_rules,zcal_top,$(DAC_VIEWS) $(DAC_MODELS),$(BUILD)/zcal_dac/6_final.gds))
+
+DAC := $(BUILD)/zcal_dac
+TOP := $(BUILD)/zcal_top
 
 # Write the partition's abstract and timing views from the final layout, one corner a session
 $(DAC_VIEWS) $(DAC_MODELS) &: $(DAC)/6_final.odb $(DAC)/6_final.spef flow/lib/views.tcl flow/constraints/zcal_dac_func.sdc

@@ -98,6 +98,17 @@ count are not measured before routing.
      -
      - 11,507
      - `Partition back end <zcal_dac_backend.rst>`_
+   * - dac-final-3
+     - ``zcal_dac``
+     - final layout, GDS and views
+     - +27.1 (extracted)
+     - 0
+     - +1.3 (FF, extracted)
+     - 0
+     - 0
+     - 33,977
+     - 11,507
+     - `Partition back end <zcal_dac_backend.rst>`_
    * - top-place-1
      - ``zcal_top``
      - global placement

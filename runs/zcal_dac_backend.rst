@@ -83,3 +83,58 @@ database was lost and the rerun had not finished.
    :width: 400
 
 The picture shows the partition after the clock tree (dac-cts-2).
+
+Final layout (dac-final-3)
+--------------------------
+
+The third pass ran on the RTL with the phase-slip check and ``CANCEL``, from
+synthesis to the final layout on 8 threads, with three changes to the flow:
+
+- Each chain starts and ends on the flop nearest its scan pin. The port
+  register check on the stitched database now passes (worst 4.7 um).
+- Each memory gets its own clock buffer, driven from the parent of the
+  nearest register leaf, instead of loading a leaf net with its 50 fF of
+  clock pins.
+- The clock tree's latency to the registers is written beside the timing
+  views, for the top to balance against.
+
+Detailed routing took 43 minutes and ended with no violations, global
+routing with no overflow (26% of the resources used). The final report on
+extracted parasitics gives::
+
+  setup  SS worst     27.1 ps  total        0.0 ps
+  hold   SS worst     17.1 ps  total        0.0 ps
+  setup  FF worst    289.3 ps  total        0.0 ps
+  hold   FF worst      1.3 ps  total        0.0 ps
+
+The worst setup path runs from ``u_correlator.g_subdac[7].load_q_reg`` to an
+accumulator, and the worst hold path from a fold lane's mask register into
+bank 0's write port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock latency, extracted, no driving cell
+     - SS
+     - FF
+   * - mean over 3,999 registers, ps
+     - 221.5
+     - 135.7
+   * - earliest, ps
+     - 176.1
+     - 107.7
+   * - latest, ps
+     - 253.7
+     - 156.8
+
+At SS all registers but one arrive between 205.7 and 253.7 ps, and the
+memories are the latest. The one outlier (176 ps,
+``u_correlator.g_multiply[0].u_multiply.product_imag[24]_reg``) hangs on a
+branch net of the correlator's gated tree rather than on a leaf, so the
+partition's own skew is 78 ps against the plan's 35 ps. Moving such
+registers onto a leaf net would bring it to 48 ps.
+
+.. image:: images/zcal_dac_final.png
+   :width: 400
+
+The picture shows the cells of the final layout (dac-final-3).

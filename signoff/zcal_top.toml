@@ -22,6 +22,11 @@ lef = "build/zcal_dac/zcal_dac.lef"
 gds = "build/zcal_dac/6_final.gds"
 lib = { slow = "build/zcal_dac/zcal_dac_ss.lib", fast = "build/zcal_dac/zcal_dac_ff.lib", typical = "build/zcal_dac/zcal_dac_tt.lib" }
 
+# The chip's bumps on the top's M9 straps, written by scripts/power_sources.py from the top's floorplan
+[power]
+sources.VDD = [["M9", 24.540, 24.000], ["M9", 82.140, 24.000], ["M9", 139.740, 24.000], ["M9", 197.340, 24.000], ["M9", 254.940, 24.000], ["M9", 312.540, 24.000], ["M9", 370.140, 24.000], ["M9", 427.740, 24.000], ["M9", 485.340, 24.000], ["M9", 24.540, 72.000], ["M9", 82.140, 72.000], ["M9", 139.740, 72.000], ["M9", 197.340, 72.000], ["M9", 254.940, 72.000], ["M9", 312.540, 72.000], ["M9", 370.140, 72.000], ["M9", 427.740, 72.000], ["M9", 485.340, 72.000], ["M9", 24.540, 120.000], ["M9", 82.140, 120.000], ["M9", 139.740, 120.000], ["M9", 197.340, 120.000], ["M9", 254.940, 120.000], ["M9", 312.540, 120.000], ["M9", 370.140, 120.000], ["M9", 427.740, 120.000], ["M9", 485.340, 120.000]]
+sources.VSS = [["M9", 65.340, 36.000], ["M9", 122.940, 36.000], ["M9", 180.540, 36.000], ["M9", 238.140, 36.000], ["M9", 295.740, 36.000], ["M9", 353.340, 36.000], ["M9", 410.940, 36.000], ["M9", 468.540, 36.000], ["M9", 526.140, 36.000], ["M9", 65.340, 84.000], ["M9", 122.940, 84.000], ["M9", 180.540, 84.000], ["M9", 238.140, 84.000], ["M9", 295.740, 84.000], ["M9", 353.340, 84.000], ["M9", 410.940, 84.000], ["M9", 468.540, 84.000], ["M9", 526.140, 84.000], ["M9", 65.340, 132.000], ["M9", 122.940, 132.000], ["M9", 180.540, 132.000], ["M9", 238.140, 132.000], ["M9", 295.740, 132.000], ["M9", 353.340, 132.000], ["M9", 410.940, 132.000], ["M9", 468.540, 132.000], ["M9", 526.140, 132.000]]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/zcal_top_func.sdc"]

@@ -1,26 +1,27 @@
 # Shared OpenROAD setup
 
 set design $::env(DESIGN)
-set out [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]/$design
+set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set out $build_root/$design
 source flow/lib/kit.tcl
 source flow/$design/setup.tcl
 file mkdir $out/reports
 
 # Read the physical views
 proc read_physical_views {} {
-  global tech_lef cell_lefs macro_lefs hard_blocks
+  global tech_lef cell_lefs macro_lefs hard_blocks build_root
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
   foreach block $hard_blocks {
-    read_lef build/$block/$block.lef
+    read_lef $build_root/$block/$block.lef
   }
 }
 
 # Read Liberty at the slow and fast corners, kit cells first so that the units are ps and fF
 proc read_timing_views {} {
-  global macro_libs hard_blocks
+  global macro_libs hard_blocks build_root
 
   # Silence the kit's known Liberty quirks: arcs from output pins, and FF arcs that SS lacks
   suppress_message STA 1212
@@ -34,7 +35,7 @@ proc read_timing_views {} {
       read_liberty -corner $corner $lib
     }
     foreach block $hard_blocks {
-      read_liberty -corner $corner build/$block/${block}_[string tolower $corner].lib
+      read_liberty -corner $corner $build_root/$block/${block}_[string tolower $corner].lib
     }
   }
 

@@ -14,6 +14,19 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 
+# Record the clock latency from the clock pin to the registers, which the top balances its own
+# registers to
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latency_file [open $out/${design}_[string tolower $corner]_latency.txt w]
+puts $latency_file [format "mean %.1f min %.1f max %.1f registers %d" $mean \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+close $latency_file
+
 # Write the timing model and, once, the abstract
 set view_corner [string tolower $corner]
 write_timing_model -library_name ${design}_$view_corner -cell_name $design $out/${design}_$view_corner.lib

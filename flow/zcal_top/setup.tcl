@@ -40,6 +40,9 @@ set grid_pin_layer M9
 
 # Placement
 set unstitched_ports {scan_out*}
+
+# Scan chains: scan_in and scan_out index, clock
+set scan_chains {16 clk 17 clk 18 pclk}
 set test_controls {scan_en test_mode}
 set signal_layers M2-M7
 set clock_layers M4-M7

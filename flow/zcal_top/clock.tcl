@@ -1,0 +1,32 @@
+# Top clock tree and repair settings
+
+# Register tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_layers M6-M7
+set clock_wire_layer M6
+set trunk_buffer_distance 80
+set sink_cluster_size 24
+set sink_cluster_diameter 30
+set clock_ndr full
+
+# Memories hung on the register tree after it is built
+set memory_clock_pins {clk}
+
+# Trunk to the partitions along the middle of the south strip, repeated at most every 100 um
+set trunk_y 14.4
+set trunk_repeat 100.0
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set branch_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set route_layers M2-M7
+set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+set droute_iterations 64
+set route_gate -30

@@ -1,0 +1,99 @@
+# Clock trunk to the partitions and the delay of the register tree
+
+# Place a clock buffer at a point in microns, driven from a net, and return its output net
+proc clock_buffer {name master_name x y input_net} {
+  global block trunk_rule
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {$trunk_rule ne "NULL"} {
+    $net setNonDefaultRule $trunk_rule
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input_net }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Find the partitions' clock pins, west to east
+set port_net [[$block findBTerm clk] getNet]
+set trunk_rule [$port_net getNonDefaultRule]
+set pins {}
+foreach item $block_clock_pins {
+  set iterm [lindex $item 0]
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+}
+set pins [lsort -real -index 0 $pins]
+if {[llength $pins] != 4} {
+  error "trunk: expected 4 partition clock pins, found [llength $pins]"
+}
+
+# Run the trunk from the clock pin east along the south strip to the centre of the row of partitions,
+# with equally spaced repeaters
+set centre [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
+set port_x [ord::dbu_to_microns [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]]
+set segments [expr {int(ceil(($centre - $port_x) / $trunk_repeat))}]
+set net [clock_buffer clock_trunk_root $trunk_buffer $port_x [expr {$trunk_y / 2}] $port_net]
+for {set index 1} {$index < $segments} {incr index} {
+  set x [expr {$port_x + $index * ($centre - $port_x) / $segments}]
+  set net [clock_buffer clock_trunk_$index $trunk_buffer $x $trunk_y $net]
+}
+set centre_net [clock_buffer clock_trunk_centre $branch_buffer $centre $trunk_y $net]
+
+# Split into an H: one branch to the midpoint of partitions 0 and 1, one to that of 2 and 3, each
+# driving the clock pins of its two partitions
+foreach side {west east} first {0 2} {
+  set middle [expr {([lindex $pins $first 0] + [lindex $pins [expr {$first + 1}] 0]) / 2}]
+  set branch_net [clock_buffer clock_branch_$side $branch_buffer $middle $trunk_y $centre_net]
+  foreach index [list $first [expr {$first + 1}]] {
+    lassign [lindex $pins $index] x y iterm
+    $iterm connect $branch_net
+    puts [format "trunk: %s/clk at %.2f um driven from the %s branch" [[$iterm getInst] getName] $x $side]
+  }
+}
+puts [format "trunk: %d repeaters from %.2f to the centre at %.2f um" $segments $port_x $centre]
+
+# Delay the register tree so that the top's registers meet the partitions' registers. The latency
+# inside a partition comes from its timing view's session at SS.
+set latency_file [open $build_root/zcal_dac/zcal_dac_ss_latency.txt]
+regexp {mean ([0-9.]+)} [read $latency_file] -> partition_latency
+close $latency_file
+set register_root ""
+foreach iterm [$port_net getITerms] {
+  if {[[$iterm getInst] getName] ne "clock_trunk_root"} { set register_root $iterm }
+}
+if {$register_root eq ""} {
+  error "trunk: no register tree on the clock port"
+}
+
+proc mean_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { lappend arrivals $arrival }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set_propagated_clock [all_clocks]
+set register_pins {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "zcal_dac"} { lappend register_pins $pin }
+}
+set partition_pins [get_pins u_dac*/clk]
+set chain 0
+while 1 {
+  estimate_parasitics -placement
+  set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
+  set own [mean_arrival $register_pins]
+  puts [format "trunk: registers at %.1f ps, partitions' registers at %.1f ps, %d delay buffers" $own $target $chain]
+  if {$own >= $target - 8.0 || $chain >= 24} break
+  incr chain
+  set net [$register_root getNet]
+  $register_root disconnect
+  set delayed [clock_buffer clock_delay_$chain $delay_buffer [expr {$port_x + 2.0 * $chain}] 2.0 $net]
+  $register_root connect $delayed
+}
