@@ -12,7 +12,7 @@ DAC_VIEWS := $(BUILD)/zcal_dac/zcal_dac.lef
 DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib)
 
 .DELETE_ON_ERROR:
-.PHONY: all place check FORCE \
+.PHONY: all place check signoff FORCE \
 	dac-synth dac-floorplan dac-place dac-scan dac-cts dac-route dac-final dac-views dac-png dac-final-png \
 	dac-shift top-synth top-floorplan top-place top-png top-scan top-cts top-route top-final top-final-png
 
@@ -38,6 +38,10 @@ dac-views: $(DAC_VIEWS) $(DAC_MODELS)
 dac-png: $(BUILD)/zcal_dac/3_place.png
 dac-final-png: $(BUILD)/zcal_dac/6_final.png
 top-png: $(BUILD)/zcal_top/3_place.png
+
+# Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: dac-final dac-views dac-final-png top-final top-final-png
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # Continuous integration: function checks, own checks and the partition through placement
 check:

@@ -160,3 +160,72 @@ the repository and passes, and "planned" one that is not written yet.
      - exists: ``scripts/check_rules.py`` (no missing padding, 22,564
        padded cells on the placed partition),
        ``scripts/check_floorplan.tcl`` (utilization with padding, exists)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was turned into a directed test and run on the design as it then stood
+before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R15
+     - Lost samples shift the tone phase. The tone runs on in DAC time, so a
+       record that starts 100 valid cycles after the last one, or two cycles
+       with ``obs_valid`` low between two whole records (8 samples, 28
+       degrees at bin 5), puts two tone phases into one sensitivity. The
+       second case was not detected at all.
+     - high
+     - Every cycle counts toward the 128-cycle record period. A record start
+       that is not a whole number of periods after the previous one sets
+       ``SLIP`` and marks the passes in flight and the tone session bad, and
+       the top repeats all seven passes of the tone.
+     - exists: partition bench run ``slip``, testbench run ``slip`` (both
+       failed before the fix)
+   * - R16
+     - A short record while a pass is only being correlated damages that
+       pass's result, and only an averaging pass would be marked.
+     - medium
+     - None needed. The specification marks every pass that is settling,
+       averaging or correlating, and the RTL did so already.
+     - exists: partition bench run ``correlating`` (passed before any
+       change; a variant with the short record after the correlation fails)
+   * - R17
+     - A stopped or always-short stream on one DAC hangs the run on all four.
+       The passes never finish or repeat without bound, ``irq`` never comes
+       and the other DACs can stay on perturbed trims.
+     - high
+     - ``LIMITS`` bounds the time of one pass and the repeats of a tone
+       session. On either the run aborts, cancels every partition's passes
+       (new command ``CANCEL``), lowers the tone, commits the iteration's
+       unperturbed trims and ends with ``ABORTED`` and ``ABORT_DAC``.
+     - exists: testbench run ``abort``, partition bench run ``cancel`` (both
+       failed before the fix)
+   * - R18
+     - A larger perturbation step in a later run pushes a trim clamped for the
+       old step past the rails (507 + 32 wraps or saturates), so the
+       sensitivity comes out 44% low or with the wrong sign.
+     - high
+     - A run first clamps every trim to the range of its own step, records
+       the clamp in ``CLAMP_N`` and commits the trims before the first
+       settle.
+     - exists: testbench run ``clamp`` (failed before the fix), model test of
+       the run-start clamp
+   * - R19
+     - A short core reset while a write of ``CONTROL.RUN`` waits: the core
+       leaves reset before the bridge has seen it, finds the request still
+       up and starts a run, while the write is answered with
+       ``apb_slverr``.
+     - high
+     - After a core reset the core takes a request only once it has seen the
+       bridge's view of the reset and then the request low.
+     - exists: testbench run ``core_reset`` (a 4 ns reset started a run
+       before the fix)

@@ -137,7 +137,7 @@ APB
 
 The slave follows the AMBA APB protocol with wait states. ``apb_ready`` is
 high for exactly one ``pclk`` cycle at the end of each access, together with
-``apb_slverr`` and, for a read, ``apb_rdata``. An access takes 4 to 6
+``apb_slverr`` and, for a read, ``apb_rdata``. An access takes 5 to 7
 ``pclk`` cycles, most of them for the handshake into the core domain.
 A new access may start in the cycle after ``apb_ready``.
 

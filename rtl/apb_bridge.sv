@@ -34,6 +34,7 @@ module apb_bridge (
 );
 
   logic ack_sync;
+  logic ack_seen;
   logic core_reset_held;
   logic irq_sync;
   logic access;
@@ -73,16 +74,26 @@ module apb_bridge (
   assign access = apb_sel & apb_enable & ~apb_ready;
 
   // Raise the request and answer the transfer
+  // Answer one edge after the acknowledge arrives, so that a core reset that
+  // fell just after the acknowledge was sampled still ends the access with an
+  // error. A core leaving a short reset also answers the stale request again
+  // around the edge where the acknowledge arrives, and is settled by the next.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       req <= 1'b0;
+      ack_seen <= 1'b0;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata <= '0;
     end else begin
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
-      if (!req) begin
+      ack_seen <= 1'b0;
+      if (ack_seen) begin
+        apb_ready <= 1'b1;
+        apb_slverr <= !core_ready || ack_error;
+        apb_rdata <= core_ready ? ack_rdata : '0;
+      end else if (!req) begin
         if (access && !core_ready) begin
           apb_ready <= 1'b1;
           apb_slverr <= 1'b1;
@@ -97,16 +108,14 @@ module apb_bridge (
         apb_rdata <= '0;
       end else if (ack_sync) begin
         req <= 1'b0;
-        apb_ready <= 1'b1;
-        apb_slverr <= ack_error;
-        apb_rdata <= ack_rdata;
+        ack_seen <= 1'b1;
       end
     end
   end
 
   // Hold the transfer stable while the request is up
   always_ff @(posedge pclk) begin
-    if (!req && access) begin
+    if (!req && !ack_seen && access) begin
       req_write <= apb_write;
       req_addr <= apb_addr[11:2];
       req_wdata <= apb_wdata;
