@@ -97,7 +97,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: $level from $db_file, die [um [$die dx]] x [um [$die dy]] um"
 
-# Count placed cells, padding and macros
+# Count placed cells, padding and macros, fill aside
 set cell_area 0.0
 set padded_area 0.0
 set macro_area 0.0
@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
     set pins [llength [$master getMTerms]]
     set name [$master getName]

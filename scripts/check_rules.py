@@ -14,7 +14,9 @@ from openroad import Design, Tech
 LEVEL = os.environ["LEVEL"]
 RESERVED = ["M6"] if LEVEL == "zcal_dac" else ["M6", "M7"]
 TRUNK = {"M5", "M6"} if LEVEL == "zcal_dac" else {"M6", "M7"}
-ACCESS_UM = 1.0
+# A clock segment below the trunk layers within this distance of one of the net's pins is pin access.
+# The nearest free M5 track can be half a strap pitch (2.4 um) from a pin.
+ACCESS_UM = 3.0
 SKIPPED_CELLS = ("TAPCELL", "FILLER", "DECAP", "FILLCELL")
 
 
@@ -48,33 +50,26 @@ def on_reserved(bands, layer, x0, y0, x1, y1):
 
 
 def segments(wire):
-    """(layer, x0, y0, x1, y1) of each routed segment of a wire, boxes of its width."""
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    found, layer, previous = [], None, None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            return found
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                      odb.dbWireDecoder.VWIRE):
-            layer, previous = decoder.getLayer(), None
-        elif opcode == odb.dbWireDecoder.TECH_VIA:
-            layer = decoder.getTechVia().getTopLayer()
-        elif opcode == odb.dbWireDecoder.VIA:
-            layer = decoder.getVia().getTopLayer()
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint() if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
-            x, y = point[0], point[1]
-            if previous is not None and layer is not None and (x, y) != previous:
-                half = layer.getWidth() // 2
-                found.append((layer.getName(), min(x, previous[0]) - half, min(y, previous[1]) - half,
-                              max(x, previous[0]) + half, max(y, previous[1]) + half))
-            previous = (x, y)
-        elif opcode == odb.dbWireDecoder.RECT and previous is not None and layer is not None:
-            rect = decoder.getRect()
-            found.append((layer.getName(), previous[0] + rect[0], previous[1] + rect[1],
-                          previous[0] + rect[2], previous[1] + rect[3]))
+    """(layer, x0, y0, x1, y1) of each metal shape of a wire: segments, via enclosures and patches."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if not shape.isVia():
+                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                continue
+            via = shape.getTechVia() or shape.getVia()
+            x, y = shape.getViaXY()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                found.append((layer.getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    return found
 
 
 def is_sink(iterm):
@@ -128,11 +123,16 @@ def main():
         if not loads or any(is_sink(iterm) for iterm in loads):
             continue
         trunks += 1
+        reach = ACCESS_UM * units
+        pins = [iterm.getAvgXY()[1:] for iterm in net.getITerms()]
+        pins += [bterm.getFirstPinLocation()[1:] for bterm in net.getBTerms()]
         for name, x0, y0, x1, y1 in segments(net.getWire()):
-            length = max(x1 - x0, y1 - y0)
-            if name.startswith("M") and name not in TRUNK and length > ACCESS_UM * units:
-                low += 1
-                examples.append(f"{net.getName()}:{name}:{length / units:.1f}um")
+            if not name.startswith("M") or name in TRUNK:
+                continue
+            if any(x0 >= px - reach and x1 <= px + reach and y0 >= py - reach and y1 <= py + reach for px, py in pins):
+                continue
+            low += 1
+            examples.append(f"{net.getName()}:{name}:{max(x1 - x0, y1 - y0) / units:.1f}um")
     print(f"info  {trunks} clock trunk nets above the leaf level", flush=True)
     failures += report("trunk_segments_below_trunk_layers", low, examples)
 

@@ -16,6 +16,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# Bit 15 of the command argument is reserved in every command
+[[allow]]
+what = "unread_input"
+names = ["cmd_arg[15]"]
+reason = "bit 15 of cmd_arg belongs to no field of any command, so the partition ignores it"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/zcal_dac_func.sdc"]
@@ -75,6 +81,19 @@ load_ff = 10
 [[timing.port]]
 name = "sts*"
 output_ns = [0.0, 0.30]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# Scan ports, in every mode: the chains enter and leave at the south edge
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

@@ -48,6 +48,49 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $sink_cluster_diameter \
   -apply_ndr $clock_ndr -dont_use_dummy_load
 
+# Move registers that the tree builder left on a net that also drives tree buffers onto the output
+# net of the nearest of those buffers, so that every register hangs on the leaf level
+proc is_tree_buffer {inst} {
+  return [string match clkbuf* [$inst getName]]
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      lappend buffers $inst
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 1e12
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    foreach pin [$best getITerms] {
+      if {[$pin isOutputSignal]} { set leaf [$pin getNet] }
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "cts: %s moved from %s to %s" [[$iterm getInst] getName] [$net getName] [$leaf getName]]
+    incr moved
+  }
+}
+puts "cts: $moved registers moved to the leaf level"
+
 # Give each memory its own buffer beside its clock pins, driven from the parent of the nearest leaf of the
 # ungated register tree (named after clk_regs). The memory is then at the leaf level of the tree, and its
 # 50 fF of clock pins load no leaf net. The leaves of the clock gates' trees would gate the memories too.

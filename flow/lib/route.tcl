@@ -35,6 +35,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 foreach port $test_controls {
   set_case_analysis 0 [get_ports $port]
 }
+puts "route: [apply_padding] masters padded"
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

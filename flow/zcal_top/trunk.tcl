@@ -18,6 +18,32 @@ proc clock_buffer {name master_name x y input_net} {
   return $net
 }
 
+# Move clock buffers that the tree builder dropped inside a partition or a memory to just outside
+# its nearest edge. The legalizer searches only a short way, and a partition is 108 um across.
+set moved 0
+set clearance [ord::microns_to_dbu 3.0]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    set exits [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance - [$cell getDX]}] [$cell yMin]] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] [$cell yMin]] \
+      [list [expr {$y - [$box yMin]}] [$cell xMin] [expr {[$box yMin] - $clearance - [$cell getDY]}]] \
+      [list [expr {[$box yMax] - $y}] [$cell xMin] [expr {[$box yMax] + $clearance}]]]
+    lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+    break
+  }
+}
+puts "trunk: $moved clock buffers moved out of macros"
+
 # Find the partitions' clock pins, west to east
 set port_net [[$block findBTerm clk] getNet]
 set trunk_rule [$port_net getNonDefaultRule]
@@ -37,7 +63,8 @@ if {[llength $pins] != 4} {
 set centre [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
 set port_x [ord::dbu_to_microns [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]]
 set segments [expr {int(ceil(($centre - $port_x) / $trunk_repeat))}]
-set net [clock_buffer clock_trunk_root $trunk_buffer $port_x [expr {$trunk_y / 2}] $port_net]
+set root_net [clock_buffer clock_trunk_root $branch_buffer $port_x 1.0 $port_net]
+set net $root_net
 for {set index 1} {$index < $segments} {incr index} {
   set x [expr {$port_x + $index * ($centre - $port_x) / $segments}]
   set net [clock_buffer clock_trunk_$index $trunk_buffer $x $trunk_y $net]
@@ -62,6 +89,7 @@ puts [format "trunk: %d repeaters from %.2f to the centre at %.2f um" $segments 
 set latency_file [open $build_root/zcal_dac/zcal_dac_ss_latency.txt]
 regexp {mean ([0-9.]+)} [read $latency_file] -> partition_latency
 close $latency_file
+# Hang the register tree on the root buffer too, so that the port's own net is only the pin's stub
 set register_root ""
 foreach iterm [$port_net getITerms] {
   if {[[$iterm getInst] getName] ne "clock_trunk_root"} { set register_root $iterm }
@@ -69,6 +97,8 @@ foreach iterm [$port_net getITerms] {
 if {$register_root eq ""} {
   error "trunk: no register tree on the clock port"
 }
+$register_root disconnect
+$register_root connect $root_net
 
 proc mean_arrival {pins} {
   set arrivals {}
