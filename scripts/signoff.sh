@@ -28,6 +28,24 @@ step() {
   fi
 }
 
+# Expect a check to fail on a bad input
+step_fails() {
+  local name=$1
+  shift
+  echo "signoff: $name (must fail)"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  tail -n 2 "$out/$name.log" | sed 's/^/    /'
+  if [ $status -ne 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: PASS $name failed as it must"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: FAIL $name passed a bad input"
+  fi
+}
+
 # Sign-off command, partition first, since the top reads its views
 for level in zcal_dac zcal_top; do
   step "signoff_$level" signoff run "signoff/$level.toml" -j "$threads"
@@ -47,6 +65,25 @@ done
 
 # Four-state reset run on the RTL
 step reset_xcheck scripts/reset_xcheck.sh
+
+# Scan shift through every chain of each level's final netlist, the top with its partitions
+step scan_shift_zcal_dac bash scripts/scan_shift.sh build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
+step scan_shift_zcal_top bash scripts/scan_shift.sh build/zcal_top/6_final.v build/zcal_top/3_scan_chains.txt \
+  build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
+
+# Flat timing of the whole design at SS and FF in both modes, then the same with one net's
+# parasitics removed from the partition, which must fail
+step flat_timing env THREADS="$threads" OUT="$out/flat_timing" bash scripts/flat_timing.sh
+step flat_timing_bad_input bash tests/cases/bad_spef_net.sh build/zcal_dac/6_final.spef "$out/bad_net.spef"
+step_fails flat_timing_bad env CORNER=SS MODE=func DAC_SPEF="$out/bad_net.spef" OUT="$out/flat_timing_bad" \
+  sta -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
+
+# Insertion delay and skew over every flop of the flat design, then with one partition's clock slowed
+for corner in SS FF; do
+  step "flat_clock_$corner" env FLAT=1 CORNER=$corner sta -no_splash -threads "$threads" -exit scripts/check_clock.tcl
+done
+step_fails flat_clock_bad env FLAT=1 CORNER=SS SDC=tests/cases/bad_clock_branch.sdc \
+  sta -no_splash -threads "$threads" -exit scripts/check_clock.tcl
 
 echo "signoff: failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -2,22 +2,17 @@
 
 `timescale 1ns/1ps
 
-module scan_shift_tb;
+// Pattern source and checker for a set of chains
+module scan_shift_check #(
+  parameter int CHAINS = 4
+) (
+  input  logic              clk,
+  output logic [CHAINS-1:0] scan_in,
+  input  logic [CHAINS-1:0] scan_out
+);
 
-  localparam int CHAINS = 4;
   localparam int EXTRA = 256;
   localparam int MOST = 8192;
-
-  logic clk = 1'b1;
-  logic [3:0] scan_in = '0;
-  logic [3:0] scan_out;
-  logic [39:0] rsp_data;
-  logic [239:0] trim_value;
-  logic rsp_valid;
-  logic sts_busy;
-  logic sts_done;
-  logic sts_error;
-  logic trim_update;
 
   int length [CHAINS];
   int longest;
@@ -26,32 +21,7 @@ module scan_shift_tb;
   int checked [CHAINS];
   bit pattern [CHAINS][MOST];
 
-  always #5 clk = ~clk;
-
-  zcal_dac dut (
-    .clk         (clk),
-    .rst_n       (1'b1),
-    .obs_data    (64'h0),
-    .obs_valid   (1'b0),
-    .obs_start   (1'b0),
-    .trim_value  (trim_value),
-    .trim_update (trim_update),
-    .twd_wr      (1'b0),
-    .twd_addr    (8'h0),
-    .twd_data    (64'h0),
-    .cmd_valid   (1'b0),
-    .cmd_op      (4'h0),
-    .cmd_arg     (16'h0),
-    .rsp_valid   (rsp_valid),
-    .rsp_data    (rsp_data),
-    .sts_busy    (sts_busy),
-    .sts_done    (sts_done),
-    .sts_error   (sts_error),
-    .scan_en     (1'b1),
-    .test_mode   (1'b1),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  initial scan_in = '0;
 
   initial begin
     int cycles;
@@ -61,7 +31,7 @@ module scan_shift_tb;
     bit expected;
     logic [31:0] lfsr [CHAINS];
 
-    // Read the chain lengths from the stitching report
+    // Read the chain lengths from the stitching reports
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), found)) begin
@@ -80,8 +50,7 @@ module scan_shift_tb;
       $display("shift: FAIL chains longer than %0d flops", MOST - EXTRA);
       $finish;
     end
-    $display("shift: %0d cycles, chains of %0d, %0d, %0d and %0d flops", cycles,
-             length[0], length[1], length[2], length[3]);
+    $display("shift: %0d chains, %0d cycles, the longest chain %0d flops", CHAINS, cycles, longest);
 
     // Shift a pseudo-random pattern into every chain. Sample scan_out and drive scan_in at the falling
     // edge, so sample k follows k rising edges and bit k enters at edge k + 1. Every flop inverts.
@@ -122,5 +91,53 @@ module scan_shift_tb;
     $display("%0d passed, %0d failed", CHAINS - failed, failed);
     $finish;
   end
+
+endmodule
+
+module scan_shift_tb;
+
+  logic clk = 1'b1;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+  logic [39:0] rsp_data;
+  logic [239:0] trim_value;
+  logic rsp_valid;
+  logic sts_busy;
+  logic sts_done;
+  logic sts_error;
+  logic trim_update;
+
+  always #5 clk = ~clk;
+
+  zcal_dac dut (
+    .clk         (clk),
+    .rst_n       (1'b1),
+    .obs_data    (64'h0),
+    .obs_valid   (1'b0),
+    .obs_start   (1'b0),
+    .trim_value  (trim_value),
+    .trim_update (trim_update),
+    .twd_wr      (1'b0),
+    .twd_addr    (8'h0),
+    .twd_data    (64'h0),
+    .cmd_valid   (1'b0),
+    .cmd_op      (4'h0),
+    .cmd_arg     (16'h0),
+    .rsp_valid   (rsp_valid),
+    .rsp_data    (rsp_data),
+    .sts_busy    (sts_busy),
+    .sts_done    (sts_done),
+    .sts_error   (sts_error),
+    .scan_en     (1'b1),
+    .test_mode   (1'b1),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  scan_shift_check #(.CHAINS(4)) check (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
 endmodule

@@ -30,14 +30,22 @@ foreach inst [$block getInsts] {
   foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     set box [$macro getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    if {$x <= [$box xMin] + $clearance || $x >= [$box xMax] - $clearance || $y <= [$box yMin] + $clearance \
+        || $y >= [$box yMax] - $clearance} continue
     set exits [list \
       [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance - [$cell getDX]}] [$cell yMin]] \
       [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] [$cell yMin]] \
       [list [expr {$y - [$box yMin]}] [$cell xMin] [expr {[$box yMin] - $clearance - [$cell getDY]}]] \
       [list [expr {[$box yMax] - $y}] [$cell xMin] [expr {[$box yMax] + $clearance}]]]
     lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x new_y
+    if {[[$macro getMaster] getName] in $hard_blocks} {
+      # A partition's rows are in the south strip below it
+      set new_x [$cell xMin]
+      set new_y [expr {[$box yMin] - $clearance - [$cell getDY]}]
+    }
     $inst setLocation $new_x $new_y
+    puts [format "trunk: %s moved out of %s to (%.2f, %.2f)" [$inst getName] [$macro getName] \
+      [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
     incr moved
     break
   }
@@ -109,6 +117,10 @@ proc mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach pin [concat [get_pins clock_*/Y] [get_pins u_dac*/clk]] {
+  puts [format "trunk: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 set register_pins {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne "zcal_dac"} { lappend register_pins $pin }
@@ -127,3 +139,7 @@ while 1 {
   set delayed [clock_buffer clock_delay_$chain $delay_buffer [expr {$port_x + 2.0 * $chain}] 2.0 $net]
   $register_root connect $delayed
 }
+
+# Legalize the trunk and the register tree here, with room for buffers that the tree builder put far
+# from any free row
+detailed_placement -max_displacement {150 60}
