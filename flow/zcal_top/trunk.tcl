@@ -97,16 +97,20 @@ puts [format "trunk: %d repeaters from %.2f to the centre at %.2f um" $segments 
 set latency_file [open $build_root/zcal_dac/zcal_dac_ss_latency.txt]
 regexp {mean ([0-9.]+)} [read $latency_file] -> partition_latency
 close $latency_file
-# Hang the register tree on the root buffer too, so that the port's own net is only the pin's stub
-set register_root ""
+# Hang the register trees, gated and free, on the root buffer too, so that the port's own net is only
+# the pin's stub
+set register_loads {}
 foreach iterm [$port_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clock_trunk_root"} { set register_root $iterm }
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} { lappend register_loads $iterm }
 }
-if {$register_root eq ""} {
+if {![llength $register_loads]} {
   error "trunk: no register tree on the clock port"
 }
-$register_root disconnect
-$register_root connect $root_net
+foreach iterm $register_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+puts "trunk: [llength $register_loads] register tree roots on the root buffer"
 
 proc mean_arrival {pins} {
   set arrivals {}
@@ -134,10 +138,14 @@ while 1 {
   puts [format "trunk: registers at %.1f ps, partitions' registers at %.1f ps, %d delay buffers" $own $target $chain]
   if {$own >= $target - 8.0 || $chain >= 24} break
   incr chain
-  set net [$register_root getNet]
-  $register_root disconnect
+  set net [[lindex $register_loads 0] getNet]
+  foreach iterm $register_loads {
+    $iterm disconnect
+  }
   set delayed [clock_buffer clock_delay_$chain $delay_buffer [expr {$port_x + 2.0 * $chain}] 2.0 $net]
-  $register_root connect $delayed
+  foreach iterm $register_loads {
+    $iterm connect $delayed
+  }
 }
 
 # Legalize the trunk and the register tree here, with room for buffers that the tree builder put far
