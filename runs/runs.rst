@@ -109,6 +109,17 @@ count are not measured before routing.
      - 33,977
      - 11,507
      - `Partition back end <zcal_dac_backend.rst>`_
+   * - dac-final-4
+     - ``zcal_dac``
+     - final layout, signed off
+     - +28.4 (extracted)
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 0
+     - 32,301
+     - 11,507
+     - `Partition back end <zcal_dac_backend.rst>`_
    * - top-place-1
      - ``zcal_top``
      - global placement

@@ -1,11 +1,10 @@
 Partition back end
 ==================
 
-The partition's back end was taken from the placement of dac-place-3 through
-scan stitching, the clock tree and routing. Detailed routing reached zero
-violations once, but the final stages have not yet completed, so there is no
-final database, GDS or views, and the sign-off command has not run on the
-partition's layout.
+The partition was taken from placement through scan stitching, the clock
+tree, routing and the final layout to GDS and its views in four passes. The
+last, dac-final-4, passes the sign-off command. The first two passes are
+described first, because they found the faults that the later ones fix.
 
 Scan chains
 -----------
@@ -131,10 +130,61 @@ At SS all registers but one arrive between 205.7 and 253.7 ps, and the
 memories are the latest. The one outlier (176 ps,
 ``u_correlator.g_multiply[0].u_multiply.product_imag[24]_reg``) hangs on a
 branch net of the correlator's gated tree rather than on a leaf, so the
-partition's own skew is 78 ps against the plan's 35 ps. Moving such
-registers onto a leaf net would bring it to 48 ps.
+partition's own skew is 78 ps against the plan's 35 ps. The clock stage
+now moves such registers onto a leaf net (dac-final-4).
+
+Signed-off layout (dac-final-4)
+-------------------------------
+
+Sign-off of dac-final-3 failed three checks, none of them on the layout:
+``structure`` (bit 15 of ``cmd_arg`` is read by no command), ``sdc`` (no
+budget for the scan ports in the configuration) and ``record`` (no
+``runs/signoff.csv`` yet). The configuration now lists the reserved bit and
+the scan port budgets. The same run's rule check found 156 padded cells
+without their free site, because the repair after global routing legalized
+without the padding, and one register hung on a branch net of the
+correlator's gated tree. Both were fixed in the flow, and the tree and
+routing were run again (dac-final-4, 6 threads, 50 minutes of detailed
+routing, no violations).
+
+``signoff run signoff/zcal_dac.toml --record`` on dac-final-4 ends with::
+
+  SIGNOFF PASS zcal_dac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, dac-final-4)
+     - value
+   * - setup slack, SS
+     - +28.4 ps
+   * - hold slack, FF
+     - +2.2 ps
+   * - clock latency, mean at SS
+     - 242 ps
+   * - clock skew
+     - 34.9 ps
+   * - port register skew
+     - 17.0 ps
+   * - static IR drop
+     - 0.78% (5.5 mV), limit 1%
+   * - power, workload
+     - 48.6 mW, of which 43.4 mW in the memories
+   * - line and branch coverage
+     - 99.4% and 98.7%
+   * - mutants caught
+     - 96.7%, 90% in control logic
+   * - placed cells
+     - 32,301
+
+The project's rule check on the same layout counts no wire on reserved
+tracks and no missing padding, but 86 clock segments below the trunk layers
+that are not pin access. They are track changes of 0.1 to 3.9 um on M4
+inside the upper levels of the tree, where the router leaves M5 to pass a
+strap. This misses the rule and stands in the pending list.
 
 .. image:: images/zcal_dac_final.png
    :width: 400
 
-The picture shows the cells of the final layout (dac-final-3).
+The picture shows the cells of the final layout (dac-final-4).
+

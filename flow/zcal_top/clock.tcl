@@ -3,7 +3,10 @@
 # Register tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set trunk_layers M6-M7
+# Clock nets may use M4 to M7. Held to M6 and M7 with their non-default rule, the 96 trim gates' trees
+# and the other leaf nets of the west column overflowed global routing; the rule check counts any
+# trunk segment that falls below M6.
+set trunk_layers M4-M7
 set clock_wire_layer M6
 set trunk_buffer_distance 80
 set sink_cluster_size 24
