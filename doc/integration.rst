@@ -31,8 +31,8 @@ Clocks, resets and test
    * - port
      - requirement
    * - ``clk``
-     - 1.1 GHz (909 ps). The macro's clock tree is planned to reach every
-       flop within 600 ps of the pin, with at most 100 ps of skew
+     - 1.1 GHz (909 ps). The macro's clock tree must reach every flop within
+       600 ps of the pin, with at most 100 ps of skew
    * - ``pclk``
      - 100 MHz, asynchronous to ``clk``
    * - ``rst_n``, ``presetn``
@@ -69,17 +69,24 @@ in the macro's own sign-off.
 Power
 -----
 
-The macro's grid is fed at the chip's bumps on its M9 straps. The static drop
-budget is 3% in total, shared as 1% inside each partition and 2% in the top,
-with 3 mW for each 1R1W bank and 4 mW for each 256x64 memory in the IR
-analysis.
+The macro's grid is fed at the chip's bumps on its M9 straps. The chip's bump
+map is not part of this macro, so the IR analysis assumes one bump of each
+rail on a grid of 57.6 by 48 um, VDD and VSS staggered by half a pitch, each
+taken on the nearest M9 strap of its net (``scripts/power_sources.py`` writes
+them into the top's sign-off configuration). Check these points against the
+chip's bump map. The static drop budget is 3% in total, shared as 1% inside
+each partition and 2% in the top, with 3 mW for each 1R1W bank and 4 mW for
+each 256x64 memory in the IR analysis.
 
 Views
 -----
 
 The hand-off views are the GDS, a LEF abstract, Liberty at SS, TT and FF, the
 netlist, SPEF and the SDC of each mode. Timing views are written one corner a
-session, without a driving cell on the clock. At this stage only the
-partition's abstract and Liberty views from its placement exist
-(``make dac-views``). They serve the top's placement, and the top's own views,
-GDS and parasitics are not built yet.
+session, without a driving cell on the clock. ``make dac-views`` writes the
+partition's abstract and Liberty from its final layout and extracted
+parasitics, together with the clock latency from its ``clk`` pin to its
+registers at each corner (``build/zcal_dac/zcal_dac_ss_latency.txt`` and the
+like), to which the top balances its own registers. ``make dac-final`` and
+``make top-final`` write each level's GDS, DEF, netlist and SPEF under
+``build/``.
