@@ -153,6 +153,50 @@ count are not measured before routing.
      - 36,747
      - 75,613
      - `Top placement <zcal_top_place.rst>`_
+   * - top-cts-1
+     - ``zcal_top``
+     - clock tree, legalization failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
+   * - top-cts-2
+     - ``zcal_top``
+     - clock tree, gated trees not delayed
+     - -390 (before repair)
+     -
+     - -343 (before repair)
+     -
+     -
+     -
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
+   * - top-final-1
+     - ``zcal_top``
+     - global route did not converge
+     - -18.1 (clock tree)
+     - -45.8
+     - +9.7
+     - not converged
+     -
+     - 45,218
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
+   * - top-final-2
+     - ``zcal_top``
+     - global route, repaired
+     - -25.0
+     - -227
+     - +9.3
+     - 0
+     -
+     - 46,636
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four
