@@ -115,8 +115,10 @@ the repository and passes, and "planned" one that is not written yet.
      - high
      - The H is split by the partitions' pins, and the skew budget is
        rebalanced with 15 ps of margin.
-     - ``scripts/check_clock.tcl`` exists for one level at a time. Planned:
-       its flat form on the routed top, at SS and FF
+     - exists: ``scripts/check_clock.tcl`` with ``FLAT=1`` over every flop
+       of the flat design at SS and FF (fails on a slowed partition branch).
+       On placement estimates the four partition clock pins arrive within
+       1 ps of each other (run top-final-2)
    * - R11
      - Cell ceilings of 44,000 and 34,000 read as relaxing the estimates of
        22,000 and 17,000.
@@ -148,9 +150,9 @@ the repository and passes, and "planned" one that is not written yet.
        free tracks, because the layer's width table has no width between
        0.032 and 0.16 um. Lateral current goes on M5 and M8, and the IR
        estimate was redone.
-     - exists: ``scripts/check_rules.py`` (no wire on reserved tracks; on
-       the placed partition so far). Planned: the sign-off ``ir`` check at
-       both levels
+     - exists: ``scripts/check_rules.py`` (no wire on reserved tracks in
+       the routed partition), and the sign-off ``ir`` check (0.78% in the
+       partition, run dac-final-4; the top's not yet run)
    * - R14
      - The LEF lists VDD and VSS as pins, so "five or more pins" covers most
        logic cells, and the area estimate left the padding out.
