@@ -23,6 +23,7 @@ module dac_model #(
   input  int           perturb_step,
   input  int           inject_count,
   input  int           inject_length,
+  input  int           dither_period,
   output logic [63:0]  obs_data,
   output logic         obs_valid,
   output logic         obs_start,
@@ -71,6 +72,8 @@ module dac_model #(
   int          dropped = 0;
   int          record_tone = 0;
   int          record_pass = 0;
+  bit          record_dithered = 0;
+  int          dither_index = 0;
   int          pass = 0;
   logic [239:0] base = '0;
   logic        enable_seen = 0;
@@ -219,6 +222,7 @@ module dac_model #(
         record_tone = tone_select;
         record_pass = pass;
         record_length = record_cycles;
+        record_dithered = dither_period > 0 && records_sent % dither_period == 0;
         if (injected != inject_count) begin
           injected = inject_count;
           record_length = inject_length;
@@ -228,8 +232,14 @@ module dac_model #(
       case (source)
         ANALOG:
           for (int j = 0; j < 4; j++) word[16*j +: 16] = analog_sample(4 * position + j);
-        MEASURE_PLAYBACK:
+        MEASURE_PLAYBACK: begin
           word = measure_record[(INDEX * 8 + record_tone) * RECORD + k % RECORD];
+          // Add 1 to samples 1 and 1 + 256 / 2^v of sub-DAC 1, where 2^v is the largest power of two dividing
+          // the bin. Their twiddles are exact negatives, so only the DC result moves.
+          dither_index = 64;
+          for (int bin = tone_bin[record_tone]; bin % 2 == 0 && dither_index > 1; bin /= 2) dither_index /= 2;
+          if (record_dithered && (k == 0 || k == dither_index)) word[31:16] = word[31:16] + 16'd1;
+        end
         SOLVE_PLAYBACK:
           word = solve_record[((INDEX * 8 + record_tone) * 7 + record_pass) * RECORD + k % RECORD];
         default: ;

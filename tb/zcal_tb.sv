@@ -141,6 +141,7 @@ module zcal_tb;
   int           perturb_step = 8;
   int           inject_count [4] = '{default: 0};
   int           inject_length [4] = '{default: 128};
+  int           dither_period [4] = '{default: 0};
   logic [239:0] trims_loaded [4];
   int           sessions [4];
   int           model_errors [4];
@@ -166,6 +167,7 @@ module zcal_tb;
       .perturb_step  (perturb_step),
       .inject_count  (inject_count[d]),
       .inject_length (inject_length[d]),
+      .dither_period (dither_period[d]),
       .obs_data      (obs_data[d]),
       .obs_valid     (obs_valid[d]),
       .obs_start     (obs_start[d]),
@@ -193,6 +195,7 @@ module zcal_tb;
   int      tone_sessions = 0;
   int      session_tone [256];
   logic    tone_enable_seen = 0;
+  longint  tone_off_cycle = -1;
   logic [2:0] tone_previous = '0;
   longint  valid_count [4] = '{default: 0};
   int      update_count [4] = '{default: 0};
@@ -246,6 +249,7 @@ module zcal_tb;
     end
     if (tone_enable && tone_enable_seen && tone_select != tone_previous)
       fail("tone_select changed during a tone session");
+    if (!tone_enable && tone_enable_seen) tone_off_cycle <= cycle;
     tone_enable_seen <= tone_enable;
     tone_previous <= tone_select;
     for (int d = 0; d < 4; d++) if (obs_valid[d]) valid_count[d] <= valid_count[d] + 1;
@@ -273,6 +277,7 @@ module zcal_tb;
   int           session_strobes [4] = '{default: 0};
   logic [239:0] session_nominal [4];
   longint       strobe_cycle [4] = '{default: -1};
+  longint       pass_commit_cycle [4][7];
 
   function automatic void check_perturbed(int d, int pass, logic [239:0] value);
     int kind = (pass - 1) / 2;
@@ -296,6 +301,7 @@ module zcal_tb;
       if (trim_update[d]) begin
         strobe_cycle[d] = cycle;
         if (tone_enable) begin
+          if (session_strobes[d] < 7) pass_commit_cycle[d][session_strobes[d]] = cycle;
           if (session_strobes[d] == 0) session_nominal[d] = trim_value[d];
           else if (check_perturbation && session_strobes[d] <= 6) check_perturbed(d, session_strobes[d], trim_value[d]);
           session_strobes[d]++;
@@ -1452,13 +1458,22 @@ module zcal_tb;
     read_reg(STATUS, data);
     check(data[11:8] == 0 && !data[DONE], $sformatf("STATUS 0x%08h after an idle load", data));
 
-    // Average eight records with no settle. Every record repeats, so the expected words stay the same.
+    // Average eight records with no settle, with two samples of sub-DAC 1 raised by 1 in every fourth record
+    // Any eight records then sum to 8 times the playback plus 2 in each of those samples, so every sub-DAC 1
+    // accumulator gains exactly 2 in DC and nothing in I and Q, and its stored DC rounds up by 1.
+    $display("%t twiddle_drop: MEASURE at S = 3 with sub-DAC 1 dithered in every fourth record", $realtime);
     write_reg(CONFIG, config_word(3, 0, params[10], params[11], params[12]));
+    for (int d = 0; d < 4; d++) dither_period[d] = 4;
     start_run(MEASURE);
     wait_irq(200);
+    for (int d = 0; d < 4; d++) dither_period[d] = 0;
     check_run_end("twiddle_drop", data);
     check(data[11:8] == 0, $sformatf("DAC_ERROR 0x%0h", data[11:8]));
-    check_measure_store(params[12], bad);
+    for (int i = 0; i < 256; i++) begin
+      expected_words[i] = measure_expect[i];
+      if (i % 8 == 1) expected_words[i][63:48] = expected_words[i][63:48] + 16'd1;
+    end
+    check_store(0, params[12], -1, bad);
   endtask
 
 
@@ -1537,6 +1552,7 @@ module zcal_tb;
     logic [31:0] data;
     logic [239:0] current [4];
     longint stop_cycle;
+    longint abort_delay;
     int tones [$];
 
     set_analog(32'h0bad_cafe);
@@ -1560,6 +1576,13 @@ module zcal_tb;
     stop_cycle = cycle;
     wait_irq(60);
     $display("%t abort: irq %0d cycles after DAC 3 stopped", $realtime, cycle - stop_cycle);
+    // Time the abort from the commit of the gain + pass, whose averaging DAC 3 never ends
+    // Its START follows that commit, and the strobe and tone_enable each lag the sequencer by a few cycles of
+    // pipeline, so allow 16 cycles either side of the 8 cycles in which the abort may begin.
+    abort_delay = tone_off_cycle - pass_commit_cycle[0][3];
+    $display("%t abort: tone_enable fell %0d cycles after the commit of the gain + pass", $realtime, abort_delay);
+    check(abort_delay >= 3 * 1024 - 16 && abort_delay <= 3 * 1024 + 8 + 16,
+          $sformatf("abort: tone_enable fell %0d cycles after the commit of the gain + pass, PASS_TIME is 3,072", abort_delay));
     check(cycle - stop_cycle <= 3 * 1024 + 2500, $sformatf("abort: %0d cycles from the stop to irq, PASS_TIME is 3,072", cycle - stop_cycle));
     for (int d = 0; d < 4; d++)
       check(strobe_cycle[d] > stop_cycle, $sformatf("abort: no commit on DAC %0d after the stream stopped", d));
