@@ -63,3 +63,20 @@ After repair on global-route parasitics, setup was -25.0 ps at SS (TNS
 ``regs_trim_index[1]_reg`` into the address of ``u_meas0``, and the next
 ones from the sequencer's ``stage_op`` into the register read-back of the
 trims.
+
+Detailed routing of top-final-2 is slower than the partition's: the first
+pass ended with 10,468 violations after 35 minutes on 8 threads, and the
+second was at 5,504 halfway through. It had not finished when this record
+was written, so the top has no final layout, GDS, extracted timing or
+sign-off run yet, and the flat timing, flat clock, scan shift and rule
+checks of the top have not run on it.
+
+Not checked yet
+---------------
+
+- Setup and hold of the top on extracted parasitics, and flat timing
+  across the hierarchy.
+- Insertion delay and skew over every flop of the flat design (600 ps and
+  100 ps).
+- The top's IR drop at the assumed bump points, its DRC and LVS, and the
+  rule check on its routed layout.

@@ -4,7 +4,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Final zcal_dac](runs/images/zcal_dac_final.png)
 
-The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4). The top `zcal_top` is **not signed off**. Its layout has been routed on the signed-off partition (run top-final-2); its final timing, its sign-off run and the flat checks across the hierarchy are listed below as far as they have run, and every open item stands in `signoff/pending`.
+The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4). The top `zcal_top` is **not signed off**. Its placement, scan chains, clock tree and trunk and its global routing are built on the signed-off partition (run top-final-2), but its detailed routing had not finished when these results were recorded. So the top has no final layout or GDS yet, and its sign-off run and the flat checks across the hierarchy have not run. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
