@@ -96,9 +96,20 @@ fi
 [ "$(echo $plusargs | wc -w)" -eq "$expected_chains" ] || { echo "shift: FAIL expected $expected_chains chain lengths"; exit 1; }
 echo "shift: $plusargs"
 
+# Leave the physical-only instances (taps, fill, decaps), which have no pins, out of copies of the
+# netlists: a final partition holds about 280,000 of them, which slow compilation and simulation
+compiled=()
+for file in "${netlists[@]}"; do
+  copy="$out/$(basename "$(dirname "$file")")_$(basename "$file")"
+  awk '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* /{skip = 1} !skip{print} skip && /;/{skip = 0; removed++}
+    END{print "shift: " removed + 0 " physical-only instances left out of " FILENAME > "/dev/stderr"}' \
+    "$file" > "$copy"
+  compiled+=("$copy")
+done
+
 # Compile the netlists with the memory models and the bench
 echo "shift: compiling ${netlists[*]}"
-iverilog -g2012 -o "$out/sim" -s "$bench" "$out/cells.v" rtl/macros/*.sv "${netlists[@]}" "${bench_files[@]}" \
+iverilog -g2012 -o "$out/sim" -s "$bench" "$out/cells.v" rtl/macros/*.sv "${compiled[@]}" "${bench_files[@]}" \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "shift: FAIL compile"; exit 1; }
 
 echo "shift: running $bench"
