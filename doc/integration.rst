@@ -71,8 +71,9 @@ Power
 
 The macro's grid is fed at the chip's bumps on its M9 straps. The chip's bump
 map is not part of this macro, so the IR analysis assumes one bump of each
-rail on a grid of 57.6 by 48 um, VDD and VSS staggered by half a pitch, each
-taken on the nearest M9 strap of its net (``scripts/power_sources.py`` writes
+rail on a grid of 57.6 by 48 um, VDD and VSS staggered by half a pitch. Each
+bump is taken as a 16 um pad that feeds every M9 strap of its net under it,
+at points 2 um apart along the strap (``scripts/power_sources.py`` writes
 them into the top's sign-off configuration). Check these points against the
 chip's bump map. The static drop budget is 3% in total, shared as 1% inside
 each partition and 2% in the top, with 3 mW for each 1R1W bank and 4 mW for
