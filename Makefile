@@ -14,7 +14,7 @@ DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib
 .DELETE_ON_ERROR:
 .PHONY: all place check signoff FORCE \
 	dac-synth dac-floorplan dac-place dac-scan dac-cts dac-route dac-final dac-views dac-png dac-final-png \
-	dac-shift top-synth top-floorplan top-place top-png top-scan top-cts top-route top-final top-final-png
+	dac-shift top-synth top-floorplan top-place top-png top-scan top-cts top-route top-eco top-final top-final-png
 
 all: place
 place: dac-place top-place
@@ -29,6 +29,7 @@ dac-final: $(BUILD)/zcal_dac/6_final.gds
 top-scan: $(BUILD)/zcal_top/3_scan.odb
 top-cts: $(BUILD)/zcal_top/4_cts.odb
 top-route: $(BUILD)/zcal_top/5_route.odb
+top-eco: $(BUILD)/zcal_top/5_eco.odb
 top-final: $(BUILD)/zcal_top/6_final.gds
 top-final-png: $(BUILD)/zcal_top/6_final.png
 top-synth: $(BUILD)/zcal_top/1_synth.v
@@ -111,7 +112,8 @@ $(eval $(call level_rules,zcal_dac,,,$(DAC_RTL_FILES)))
 $(eval $(call level_rules,zcal_top,$(DAC_VIEWS),$(DAC_MODELS),$(RTL_FILES)))
 
 # Back end per level: scan chains, clock tree, routing and the final layout. $(1) level, $(2) the
-# partition's views that the level reads, $(3) the GDS of its hardened blocks.
+# partition's views that the level reads, $(3) the GDS of its hardened blocks, $(4) the routed
+# database that the final stage reads.
 BACK_SCRIPTS = flow/lib/kit.tcl flow/lib/common.tcl flow/lib/reports.tcl flow/lib/corner_reports.tcl \
 	flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/constraints/$(1)_func.sdc
 
@@ -134,11 +136,11 @@ $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/4_cts.odb $(call BACK_SCRIPTS,$(1)) fl
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
 	$$(call run_stage,$(1),5_route,DESIGN=$(1) $(OPENROAD) flow/lib/route.tcl)
 
-$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_route.odb $(call BACK_SCRIPTS,$(1)) flow/lib/final.tcl $(2) FORCE
+$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/$(4).odb $(call BACK_SCRIPTS,$(1)) flow/lib/final.tcl $(2) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
-	$$(call run_stage,$(1),6_final,DESIGN=$(1) $(OPENROAD) flow/lib/final.tcl)
+	$$(call run_stage,$(1),6_final,DESIGN=$(1) ROUTED=$(4) $(OPENROAD) flow/lib/final.tcl)
 
 # Stream the GDS with the platform's layer map and cell layouts. The memories have no layout, so they
 # stay as empty cells.
@@ -155,8 +157,15 @@ $(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/6_final.def scripts/layout_png.py
 	python3 scripts/layout_png.py --def $(BUILD)/$(1)/6_final.def --png $$@ $$$$(cat $(BUILD)/$(1)/lefs.txt)
 endef
 
-$(eval $(call backend_rules,zcal_dac,,))
-$(eval $(call backend_rules,zcal_top,$(DAC_VIEWS) $(DAC_MODELS),$(BUILD)/zcal_dac/6_final.gds))
+$(eval $(call backend_rules,zcal_dac,,,5_route))
+$(eval $(call backend_rules,zcal_top,$(DAC_VIEWS) $(DAC_MODELS),$(BUILD)/zcal_dac/6_final.gds,5_eco))
+
+# Timing ECO of the routed top on its extracted parasitics
+$(BUILD)/zcal_top/5_eco.hash: $(BUILD)/zcal_top/5_route.odb $(call BACK_SCRIPTS,zcal_top) flow/zcal_top/eco.tcl $(DAC_VIEWS) $(DAC_MODELS) FORCE
+	$(call stamp)
+
+$(BUILD)/zcal_top/5_eco.odb: $(BUILD)/zcal_top/5_eco.hash
+	$(call run_stage,zcal_top,5_eco,DESIGN=zcal_top $(OPENROAD) flow/zcal_top/eco.tcl)
 
 DAC := $(BUILD)/zcal_dac
 TOP := $(BUILD)/zcal_top

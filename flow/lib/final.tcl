@@ -5,7 +5,9 @@ source flow/lib/reports.tcl
 source flow/lib/corner_reports.tcl
 source flow/$design/clock.tcl
 
-read_db $out/5_route.odb
+# Read the routed layout, or its timing ECO where the level has one
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "5_route"}]
+read_db $out/$routed.odb
 read_timing_views
 
 # Write the layout before extraction, which drops the router's patches

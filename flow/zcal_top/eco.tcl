@@ -1,0 +1,67 @@
+# Timing ECO on the routed top
+
+source flow/lib/common.tcl
+source flow/lib/reports.tcl
+source flow/lib/corner_reports.tcl
+source flow/$design/clock.tcl
+
+read_db $out/5_route.odb
+read_timing_views
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Extract the routed layout as the final stage does, and time it against the built tree
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/5_eco_routed.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/5_eco_routed.spef
+}
+set ::clock_tree_built 1
+read_strict_sdc flow/constraints/${design}_func.sdc
+set_propagated_clock [all_clocks]
+report_stage eco_routed
+report_corners $out/reports eco_routed
+
+# Swap flavours only. Cells of one size share their footprint and pins in every flavour, so the routed
+# wires stay as they are. Resizing and buffering need incremental routing, which failed on this
+# database (RSZ-0074 and EST-0104 in the repair, and a whole new detailed route from fresh guides), and
+# the resizer's own flavour swap stops in the global router's callback (signal 11), so the swaps are
+# made here along the failing paths.
+proc swap_flavours {paths pattern replacement} {
+  set swapped {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {[string match {[SD]*F*} $master] || [string match ICG* $master]} continue
+      if {[regsub $pattern $master $replacement faster]} {
+        replace_cell $cell $faster
+        lappend swapped [get_full_name $cell]
+      }
+    }
+  }
+  return [llength [lsort -unique $swapped]]
+}
+
+# Give the cells on each setup miss at SS the fastest flavour, a round at a time
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
+  if {![llength $paths]} break
+  puts "eco: round $round, [swap_flavours $paths {^(.*_ASAP7_75t)_(L|R)$} {\1_SL}] cells on [llength $paths] setup paths given SLVT"
+}
+
+# Give the buffers on each remaining hold miss at FF the slowest flavour (RVT), shift paths included
+foreach port $test_controls {
+  unset_case_analysis [get_ports $port]
+}
+set paths [find_timing_paths -path_delay min -corner FF -group_path_count 100 -endpoint_path_count 1 -slack_max 0]
+puts "eco: [swap_flavours $paths {^(BUF[A-Za-z0-9]*_ASAP7_75t)_(L|SL)$} {\1_R}] buffers on [llength $paths] hold paths given RVT"
+foreach port $test_controls {
+  set_case_analysis 0 [get_ports $port]
+}
+report_stage eco_repaired
+report_corners $out/reports eco_repaired
+
+write_db $out/5_eco.odb
