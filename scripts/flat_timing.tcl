@@ -138,6 +138,10 @@ set_propagated_clock [all_clocks]
 # left free here. The gates then pass the clock, and both values of the reset bypass are timed.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
+
+  # test_mode stays high through shift, so no path from it is timed. The clock gates' test enables,
+  # which it drives, are otherwise unconstrained endpoints.
+  set_false_path -from [get_ports test_mode]
 }
 
 # The partitions' register files get the same doubled derate as in the partition's own constraints, because

@@ -10,10 +10,15 @@ read_timing_views
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Extract the routed layout as the final stage does, and time it against the built tree
+# Extract the routed layout in a session of its own, because extraction drops the router's patches from
+# the database that this stage writes, and time it against the built tree
+set extract [open $out/5_eco_extract.tcl w]
+puts $extract "read_db $out/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out/5_eco_routed.spef
+write_spef $out/5_eco_routed.spef"
+close $extract
+exec openroad -no_init -no_splash -exit -threads [thread_count] $out/5_eco_extract.tcl > $out/5_eco_extract.log 2>@1
 foreach corner {SS FF} {
   read_spef -corner $corner $out/5_eco_routed.spef
 }
