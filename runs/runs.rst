@@ -197,6 +197,28 @@ count are not measured before routing.
      - 46,636
      - 75,613
      - `Top back end <zcal_top_backend.rst>`_
+   * - top-final-3
+     - ``zcal_top``
+     - final layout
+     - -32.4 (extracted)
+     - -210
+     - -11.4 (FF, extracted)
+     - 0
+     - 0
+     - 46,636
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
+   * - top-eco-1
+     - ``zcal_top``
+     - final layout after the flavour-swap ECO
+     - +13.8 (extracted)
+     - 0
+     - -11.4 (FF, extracted)
+     - 0
+     - 0
+     - 46,636
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

@@ -64,19 +64,160 @@ After repair on global-route parasitics, setup was -25.0 ps at SS (TNS
 ones from the sequencer's ``stage_op`` into the register read-back of the
 trims.
 
-Detailed routing of top-final-2 is slower than the partition's: the first
-pass ended with 10,468 violations after 35 minutes on 8 threads, and the
-second was at 5,504 halfway through. It had not finished when this record
-was written, so the top has no final layout, GDS, extracted timing or
-sign-off run yet, and the flat timing, flat clock, scan shift and rule
-checks of the top have not run on it.
+Detailed routing of top-final-2 had not finished when that run was stopped.
+top-final-3 repeats it from the same inputs on 10 threads (the stages up to
+global routing gave the same figures) and takes it to the end. The router
+needed five passes, 75 minutes in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations
+     - 10,468
+     - 1,172
+     - 770
+     - 18
+     - 0
+
+Most of the late violations were end-of-line keep-outs and spacing on M2
+and M3 near cell pins. On extracted parasitics the final layout missed setup
+by 32.4 ps at SS (64 endpoints, TNS -210 ps) and hold by 11.4 ps at FF
+(``twiddle_bin[3]_reg`` to the scan input of ``u_trims.g_trim[45].value[1]_reg``,
+and -0.5 ps on one more scan input).
+
+Timing ECO
+----------
+
+The stage ``5_eco`` (``flow/zcal_top/eco.tcl``) works on the routed
+database. It extracts the layout, gives every cell on a path within 10 ps of
+failing setup at SS the SLVT flavour, and gives the buffers on hold misses
+at FF the RVT flavour. The flavours of one cell share footprint and pins, so
+no wire moves and the routing stays clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS at SS (ps)
+     - TNS (ps)
+     - hold WNS at FF (ps)
+     - cells swapped
+   * - top-final-3 (routed)
+     - -32.4
+     - -210
+     - -11.4
+     -
+   * - top-eco-1
+     - +13.8
+     - 0
+     - -11.4
+     - 153 to SLVT
+
+The two hold misses stay. Both capture on a trim gate's tree, which the
+clock tree builder left 80 ps later than the ungated tree that launches the
+data, and the only buffer on the path (``hold10627``) is already RVT. They
+need one more delay buffer each. Resizing and buffering in the ECO were
+tried and set aside: the resizer's estimates from global routes built on the
+routed database missed pins (``RSZ-0074``), placement estimates mixed with
+the extracted parasitics stopped it (``EST-0104``), a fresh global route
+made the detailed router start the whole layout over (about a million
+violations in its first pass), and the resizer's own flavour swap stopped in
+the global router's callback (signal 11). So the ECO swaps flavours along the
+failing paths itself.
+
+Sign-off
+--------
+
+``signoff run signoff/zcal_top.toml`` ran on top-final-3 and again on
+top-eco-1, with the partition's own run (SIGNOFF PASS on the partition
+rebuilt in this pass) under ``build/signoff/zcal_dac``. The first run also
+failed ``structure`` (the unread ``apb_addr[1:0]``) and ``crossings`` (82
+bridge crossings with no entry). Both are now listed with their reasons in
+``signoff/zcal_top.toml`` and pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-final-3
+     - top-eco-1
+   * - setup, SS
+     - -32.4 ps
+     - passes
+   * - hold, FF and TT
+     - -11.4 ps and -3.4 ps
+     - -11.4 ps and -3.4 ps
+   * - electrical
+     - 5 slews over 0.32 ns, 2 clock fanouts over 20
+     - the same
+   * - clocks
+     - port skew 78 ps (limit 45), pclk slew 111 ps at TT (limit 60)
+     - the same
+   * - IR drop, VDD and VSS
+     - 9.1% and 10.6% (one 1.6 um point a bump)
+     - 2.35% and 6.19% (each bump a 16 um pad)
+   * - DRC, LVS, routing, grid, equivalence, crossings, power
+     - pass (DRC on 162 of 810 windows)
+     - see below
+   * - mutants
+     - 25 of 30 (bar 26), listed
+     - not rerun (RTL and bench unchanged)
+
+Every miss stands in ``signoff/pending`` with its figure. The IR figure
+changed with the bump model, not the layout. With one feed point a bump the
+drop was spread over the whole grid (4.2% at the median top cell). Fed over
+a pad, the remaining drop sits at the northwest store block, 57 um from the
+nearest VSS bump, and in the thin M8 and M9 straps. The kit's deck asks for
+1 um between M8 or M9 edges longer than 1 um, and the top's straps stand
+0.4 um and 0.8 um apart; the sampled DRC windows did not flag it, so the
+straps are to be redrawn at 2 um with 1 um spacing in the next pass of the
+floorplan.
+
+Own checks
+----------
+
+On top-eco-1 and the rebuilt partition (logs under ``build/checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_floorplan.tcl``
+     - 16 of 16 pass: partition row, 10.56 um channels, store block, pin
+       sides, SLVT 10.4% of 41,845 cells
+   * - ``scripts/check_rules.py``
+     - reserved-track wires 0, missing padding 0, clock segments below M6
+       and M7 1,310 (fails, listed)
+   * - ``scripts/scan_shift.sh``
+     - 19 chains pass on the final top and partition netlists (the top's
+       chains 2,757, 2,756 and 86 flops)
+   * - ``scripts/flat_timing.sh``
+     - setup passes at SS and FF in both modes (+13.8 ps at SS); hold at
+       FF fails by 11.4 ps on the top's path and by 0.2 ps inside
+       ``u_dac0`` (listed); a partition SPEF with one net removed fails as
+       it must
+   * - ``scripts/check_clock.tcl``, flat
+     - insertion 600.4 ps at SS (limit 600) and skew 169.8 ps at SS and
+       144.2 ps at FF (limit 100), listed; with one partition's first clock
+       buffer slowed it fails as it must
+
+The flat clock check puts the top's earliest register
+(``u_regs.response_value[14]_reg``) at 430.6 ps and the store clocks at
+600.4 ps at SS. The partitions' registers lie between 489 and 568 ps, and
+their clock pins spread by 26.5 ps (271 to 298 ps), against 1 ps on the
+placement estimates of the trunk.
 
 Not checked yet
 ---------------
 
-- Setup and hold of the top on extracted parasitics, and flat timing
-  across the hierarchy.
-- Insertion delay and skew over every flop of the flat design (600 ps and
-  100 ps).
-- The top's IR drop at the assumed bump points, its DRC and LVS, and the
-  rule check on its routed layout.
+- ``make signoff`` as one command from a clean checkout. Every stage of both
+  levels was built from an empty ``build/`` in this pass, stage by stage, and
+  the sign-off runs and own checks were started one by one.
+- A detailed look at why the trunk branches spread by 26.5 ps after routing.

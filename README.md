@@ -4,29 +4,32 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Final zcal_dac](runs/images/zcal_dac_final.png)
 
-The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4). The top `zcal_top` is **not signed off**. Its placement, scan chains, clock tree and trunk and its global routing are built on the signed-off partition (run top-final-2), but its detailed routing had not finished when these results were recorded. So the top has no final layout or GDS yet, and its sign-off run and the flat checks across the hierarchy have not run. Open items stand in `signoff/pending`.
+![Final zcal_top](runs/images/zcal_top_final.png)
+
+The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in top-eco-1's pass). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-eco-1: routed with no router violation, setup closed by a flavour-swap ECO), and its sign-off run fails on hold at FF and TT (-11.4 ps on two scan inputs), clock port skew and pclk slew, two slews and two clock fanouts, and static IR drop (2.35% on VDD and 6.19% on VSS against 2%). Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
-Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Partition figures come from the sign-off command on dac-final-4, on extracted parasitics.
+Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | `zcal_dac`: setup slack +28.4 ps. `zcal_top`: -25.0 ps after repair at global routing, detailed routing in progress | sign-off, dac-final-4; top-final-2 flow report |
-| hold at FF (and SS), 8 ps uncertainty | met | `zcal_dac`: +2.2 ps. `zcal_top`: +9.3 ps at global routing | sign-off, dac-final-4; top-final-2 flow report |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +28.4 ps, `zcal_top` +13.8 ps (flat design +13.8 ps) | sign-off, dac-final-4 and top-eco-1; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +2.2 ps. `zcal_top` -11.4 ps at FF, -3.4 ps at TT (open). Flat design -11.4 ps, and -0.2 ps inside `u_dac0` (open) | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
-| RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7% | sign-off, dac-final-4 |
-| mutants caught | 85%, 70% in control logic | `zcal_dac` 96.7% and 90% | sign-off, dac-final-4 |
-| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,201 (`zcal_top`) | sign-off, top synthesis |
-| SLVT share per level | at most 32% | 13.9% (`zcal_dac`), 10.5% (`zcal_top` placed) | `scripts/check_floorplan.tcl` |
+| RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7%, `zcal_top` 98.7% and 97.4% | sign-off |
+| mutants caught | 85%, 70% in control logic | `zcal_dac` 96.7% and 90%, `zcal_top` 83.3% and 80% (open) | sign-off |
+| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`); 136,318 cells placed in all levels | sign-off, top-eco-1 |
+| SLVT share per level | at most 32% | 13.9% (`zcal_dac`), 10.4% (`zcal_top`) | `scripts/check_floorplan.tcl` |
 | partition utilization | starts at 54% | 54.1% at the floorplan, 57.8% with padding in the final layout | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay, any flop | at most 600 ps | `zcal_dac` alone: 254 ps at SS (mean 222 ps) from its pin. Flat design: not yet measured; on placement estimates the top registers sit at about 520 ps and the latest partition register at about 550 ps | partition views of dac-final-4; top-final-2 `4_cts.log` |
-| skew across all flops | at most 100 ps | `zcal_dac` alone: 34.9 ps. Flat design: not yet measured; the four partition clock pins lie within 1 ps on placement estimates | sign-off, dac-final-4; top-final-2 `4_cts.log` |
-| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%. `zcal_top`: not yet run | sign-off, dac-final-4 |
-| manufacturability rule check | zero counts | `zcal_dac`: 0 wires on reserved tracks, 0 missing padding, 86 clock segments on M4 (listed as open). `zcal_top`: not yet run | `scripts/check_rules.py` |
-| DRC and LVS | kit decks | `zcal_dac`: clean. `zcal_top`: not yet run | sign-off, dac-final-4 |
+| insertion delay, any flop of the flat design | at most 600 ps | 600.4 ps at SS at the store clocks (open); partitions' registers 489 to 568 ps | `scripts/check_clock.tcl` (flat), top-eco-1 |
+| skew across all flops of the flat design | at most 100 ps | 169.8 ps at SS, 144.2 ps at FF (open); `zcal_dac` alone 34.9 ps | `scripts/check_clock.tcl` (flat), top-eco-1 |
+| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%. `zcal_top` 2.35% VDD, 6.19% VSS (open) | sign-off |
+| manufacturability rule check | zero counts | wires on reserved tracks 0 and missing padding 0 at both levels. Clock segments below the trunk layers: 86 in `zcal_dac`, 1,310 in `zcal_top` (open) | `scripts/check_rules.py` |
+| DRC and LVS | kit decks | clean at both levels (the top's DRC on sampled windows) | sign-off |
+| scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
 
@@ -49,14 +52,17 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan and rule checks, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants,coverage` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`.
 
-The whole build and sign-off, which takes hours (the partition's detailed routing alone takes about 45 minutes on 8 threads):
+The whole build and sign-off takes about four and a half hours, going by the stage times of this pass (the partition to its views in 35 minutes on 6 threads, the top's detailed routing in 75 minutes on 10 threads, each level's sign-off run 45 to 60 minutes). Routing repeats exactly only at the same thread count: the recorded partition runs used `THREADS=6` and the top's `THREADS=10`, so build the partition first. `make signoff` itself has not yet been run as one command.
 
-    make signoff THREADS=8
+    make dac-final dac-views THREADS=6
+    make signoff THREADS=10
 
 It builds both levels from the RTL to GDS, runs `signoff run` on `signoff/zcal_dac.toml` and then `signoff/zcal_top.toml`, and then the project's own checks (`scripts/signoff.sh`). The stages can also be run one by one, with outputs in `build/zcal_dac/` and `build/zcal_top/`:
 
     make dac-synth dac-floorplan dac-place dac-scan dac-cts dac-route dac-final dac-views dac-final-png
-    make top-synth top-floorplan top-place top-scan top-cts top-route top-final top-final-png
+    make top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-final-png
+
+`top-eco` swaps cell flavours on the routed top to close setup (`flow/zcal_top/eco.tcl`), and the top's final layout is built from its result.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds the figures that later runs are compared with.
 
