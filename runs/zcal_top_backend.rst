@@ -161,23 +161,33 @@ bridge crossings with no entry). Both are now listed with their reasons in
      - the same
    * - IR drop, VDD and VSS
      - 9.1% and 10.6% (one 1.6 um point a bump)
-     - 2.35% and 6.19% (each bump a 16 um pad)
+     - 5.06% and 6.25% (each bump a 16 um pad)
    * - DRC, LVS, routing, grid, equivalence, crossings, power
      - pass (DRC on 162 of 810 windows)
      - see below
    * - mutants
      - 25 of 30 (bar 26), listed
-     - not rerun (RTL and bench unchanged)
+     - the same
+   * - levels
+     - passes
+     - fails: the partition's GDS was streamed again after its own run
 
 Every miss stands in ``signoff/pending`` with its figure. The IR figure
 changed with the bump model, not the layout. With one feed point a bump the
 drop was spread over the whole grid (4.2% at the median top cell). Fed over
-a pad, the remaining drop sits at the northwest store block, 57 um from the
-nearest VSS bump, and in the thin M8 and M9 straps. The kit's deck asks for
+a pad, the worst drop sits at the partitions' supply pins on VDD and at the
+northwest store block, 57 um from the nearest VSS bump, on VSS. Each
+partition counts at its own run's 48.6 mW (228.7 mW in all). The full run of
+top-eco-1 counted the partitions at nothing, because the partition's GDS had
+been streamed again after its own run, which also failed ``levels``; the
+IR figures above come from a repeat of ``power`` and ``ir`` with the
+partitions' power set in the configuration. The rest of the drop is in the
+thin M8 and M9 straps. The kit's deck asks for
 1 um between M8 or M9 edges longer than 1 um, and the top's straps stand
-0.4 um and 0.8 um apart; the sampled DRC windows did not flag it, so the
-straps are to be redrawn at 2 um with 1 um spacing in the next pass of the
-floorplan.
+0.4 um and 0.8 um apart. The deck marks them (``M8.S.8`` and ``M9.S.8`` in
+the sampled windows), among the rules that the sign-off command does not
+judge because stock blocks break them too. The straps are to be redrawn at
+2 um with 1 um spacing in the next pass of the floorplan.
 
 Own checks
 ----------

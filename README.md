@@ -6,7 +6,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Final zcal_top](runs/images/zcal_top_final.png)
 
-The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in top-eco-1's pass). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-eco-1: routed with no router violation, setup closed by a flavour-swap ECO), and its sign-off run fails on hold at FF and TT (-11.4 ps on two scan inputs), clock port skew and pclk slew, two slews and two clock fanouts, and static IR drop (2.35% on VDD and 6.19% on VSS against 2%). Open items stand in `signoff/pending`, each with its figure.
+The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in top-eco-1's pass). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-eco-1: routed with no router violation, setup closed by a flavour-swap ECO), and its sign-off run fails on hold at FF and TT (-11.4 ps on two scan inputs), clock port skew and pclk slew, two slews and two clock fanouts, and static IR drop (5.06% on VDD and 6.25% on VSS against 2%). Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
 | insertion delay, any flop of the flat design | at most 600 ps | 600.4 ps at SS at the store clocks (open); partitions' registers 489 to 568 ps | `scripts/check_clock.tcl` (flat), top-eco-1 |
 | skew across all flops of the flat design | at most 100 ps | 169.8 ps at SS, 144.2 ps at FF (open); `zcal_dac` alone 34.9 ps | `scripts/check_clock.tcl` (flat), top-eco-1 |
-| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%. `zcal_top` 2.35% VDD, 6.19% VSS (open) | sign-off |
+| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%. `zcal_top` 5.06% VDD, 6.25% VSS (open) | sign-off |
 | manufacturability rule check | zero counts | wires on reserved tracks 0 and missing padding 0 at both levels. Clock segments below the trunk layers: 86 in `zcal_dac`, 1,310 in `zcal_top` (open) | `scripts/check_rules.py` |
 | DRC and LVS | kit decks | clean at both levels (the top's DRC on sampled windows) | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
