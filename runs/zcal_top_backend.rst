@@ -170,7 +170,8 @@ bridge crossings with no entry). Both are now listed with their reasons in
      - the same
    * - levels
      - passes
-     - fails: the partition's GDS was streamed again after its own run
+     - fails: the partition's GDS was streamed again after its own run;
+       passes once the partition's run is repeated on that GDS
 
 Every miss stands in ``signoff/pending`` with its figure. The IR figure
 changed with the bump model, not the layout. With one feed point a bump the
