@@ -6,7 +6,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Final zcal_top](runs/images/zcal_top_final.png)
 
-The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in top-eco-1's pass). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-eco-1: routed with no router violation, setup closed by a flavour-swap ECO), and its sign-off run fails on hold at FF and TT (-11.4 ps on two scan inputs), clock port skew and pclk slew, two slews and two clock fanouts, and static IR drop (5.06% on VDD and 6.25% on VSS against 2%). Open items stand in `signoff/pending`, each with its figure.
+The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in top-eco-1's pass). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-eco-1: routed with no router violation, setup closed by a flavour-swap ECO), and its sign-off run fails on hold at FF and TT (-11.4 ps on two scan inputs), clock port skew and pclk slew, five signal slews and two clock fanouts, and static IR drop (5.06% on VDD and 6.25% on VSS against 2%). Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
