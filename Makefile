@@ -124,7 +124,7 @@ $(BUILD)/$(1)/3_scan.hash: $(BUILD)/$(1)/3_place.odb flow/lib/kit.tcl flow/lib/c
 $(BUILD)/$(1)/3_scan.odb $(BUILD)/$(1)/3_scan.v $(BUILD)/$(1)/3_scan_chains.txt &: $(BUILD)/$(1)/3_scan.hash
 	$$(call run_stage,$(1),3_scan,DESIGN=$(1) $(OPENROAD) flow/lib/stitch.tcl)
 
-$(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_scan.odb $(call BACK_SCRIPTS,$(1)) $(wildcard flow/$(1)/trunk.tcl) flow/lib/cts.tcl $(2) FORCE
+$(BUILD)/$(1)/4_cts.hash: $(BUILD)/$(1)/3_scan.odb $(call BACK_SCRIPTS,$(1)) $(wildcard flow/$(1)/trunk.tcl flow/$(1)/balance.tcl) flow/lib/cts.tcl $(2) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.hash

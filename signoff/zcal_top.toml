@@ -26,8 +26,8 @@ lib = { slow = "build/zcal_dac/zcal_dac_ss.lib", fast = "build/zcal_dac/zcal_dac
 [power]
 # Each partition at its own sign-off run's power (dac-final-4)
 macro_mw.zcal_dac = 48.6
-sources.VDD = [["M9", 24.540, 17.000], ["M9", 24.540, 19.000], ["M9", 24.540, 21.000], ["M9", 24.540, 23.000], ["M9", 24.540, 25.000], ["M9", 24.540, 27.000], ["M9", 24.540, 29.000], ["M9", 24.540, 31.000], ["M9", 82.140, 17.000], ["M9", 82.140, 19.000], ["M9", 82.140, 21.000], ["M9", 82.140, 23.000], ["M9", 82.140, 25.000], ["M9", 82.140, 27.000], ["M9", 82.140, 29.000], ["M9", 82.140, 31.000], ["M9", 139.740, 17.000], ["M9", 139.740, 19.000], ["M9", 139.740, 21.000], ["M9", 139.740, 23.000], ["M9", 139.740, 25.000], ["M9", 139.740, 27.000], ["M9", 139.740, 29.000], ["M9", 139.740, 31.000], ["M9", 197.340, 17.000], ["M9", 197.340, 19.000], ["M9", 197.340, 21.000], ["M9", 197.340, 23.000], ["M9", 197.340, 25.000], ["M9", 197.340, 27.000], ["M9", 197.340, 29.000], ["M9", 197.340, 31.000], ["M9", 254.940, 17.000], ["M9", 254.940, 19.000], ["M9", 254.940, 21.000], ["M9", 254.940, 23.000], ["M9", 254.940, 25.000], ["M9", 254.940, 27.000], ["M9", 254.940, 29.000], ["M9", 254.940, 31.000], ["M9", 312.540, 17.000], ["M9", 312.540, 19.000], ["M9", 312.540, 21.000], ["M9", 312.540, 23.000], ["M9", 312.540, 25.000], ["M9", 312.540, 27.000], ["M9", 312.540, 29.000], ["M9", 312.540, 31.000], ["M9", 370.140, 17.000], ["M9", 370.140, 19.000], ["M9", 370.140, 21.000], ["M9", 370.140, 23.000], ["M9", 370.140, 25.000], ["M9", 370.140, 27.000], ["M9", 370.140, 29.000], ["M9", 370.140, 31.000], ["M9", 427.740, 17.000], ["M9", 427.740, 19.000], ["M9", 427.740, 21.000], ["M9", 427.740, 23.000], ["M9", 427.740, 25.000], ["M9", 427.740, 27.000], ["M9", 427.740, 29.000], ["M9", 427.740, 31.000], ["M9", 485.340, 17.000], ["M9", 485.340, 19.000], ["M9", 485.340, 21.000], ["M9", 485.340, 23.000], ["M9", 485.340, 25.000], ["M9", 485.340, 27.000], ["M9", 485.340, 29.000], ["M9", 485.340, 31.000], ["M9", 24.540, 65.000], ["M9", 24.540, 67.000], ["M9", 24.540, 69.000], ["M9", 24.540, 71.000], ["M9", 24.540, 73.000], ["M9", 24.540, 75.000], ["M9", 24.540, 77.000], ["M9", 24.540, 79.000], ["M9", 82.140, 65.000], ["M9", 82.140, 67.000], ["M9", 82.140, 69.000], ["M9", 82.140, 71.000], ["M9", 82.140, 73.000], ["M9", 82.140, 75.000], ["M9", 82.140, 77.000], ["M9", 82.140, 79.000], ["M9", 139.740, 65.000], ["M9", 139.740, 67.000], ["M9", 139.740, 69.000], ["M9", 139.740, 71.000], ["M9", 139.740, 73.000], ["M9", 139.740, 75.000], ["M9", 139.740, 77.000], ["M9", 139.740, 79.000], ["M9", 197.340, 65.000], ["M9", 197.340, 67.000], ["M9", 197.340, 69.000], ["M9", 197.340, 71.000], ["M9", 197.340, 73.000], ["M9", 197.340, 75.000], ["M9", 197.340, 77.000], ["M9", 197.340, 79.000], ["M9", 254.940, 65.000], ["M9", 254.940, 67.000], ["M9", 254.940, 69.000], ["M9", 254.940, 71.000], ["M9", 254.940, 73.000], ["M9", 254.940, 75.000], ["M9", 254.940, 77.000], ["M9", 254.940, 79.000], ["M9", 312.540, 65.000], ["M9", 312.540, 67.000], ["M9", 312.540, 69.000], ["M9", 312.540, 71.000], ["M9", 312.540, 73.000], ["M9", 312.540, 75.000], ["M9", 312.540, 77.000], ["M9", 312.540, 79.000], ["M9", 370.140, 65.000], ["M9", 370.140, 67.000], ["M9", 370.140, 69.000], ["M9", 370.140, 71.000], ["M9", 370.140, 73.000], ["M9", 370.140, 75.000], ["M9", 370.140, 77.000], ["M9", 370.140, 79.000], ["M9", 427.740, 65.000], ["M9", 427.740, 67.000], ["M9", 427.740, 69.000], ["M9", 427.740, 71.000], ["M9", 427.740, 73.000], ["M9", 427.740, 75.000], ["M9", 427.740, 77.000], ["M9", 427.740, 79.000], ["M9", 485.340, 65.000], ["M9", 485.340, 67.000], ["M9", 485.340, 69.000], ["M9", 485.340, 71.000], ["M9", 485.340, 73.000], ["M9", 485.340, 75.000], ["M9", 485.340, 77.000], ["M9", 485.340, 79.000], ["M9", 24.540, 113.000], ["M9", 24.540, 115.000], ["M9", 24.540, 117.000], ["M9", 24.540, 119.000], ["M9", 24.540, 121.000], ["M9", 24.540, 123.000], ["M9", 24.540, 125.000], ["M9", 24.540, 127.000], ["M9", 82.140, 113.000], ["M9", 82.140, 115.000], ["M9", 82.140, 117.000], ["M9", 82.140, 119.000], ["M9", 82.140, 121.000], ["M9", 82.140, 123.000], ["M9", 82.140, 125.000], ["M9", 82.140, 127.000], ["M9", 139.740, 113.000], ["M9", 139.740, 115.000], ["M9", 139.740, 117.000], ["M9", 139.740, 119.000], ["M9", 139.740, 121.000], ["M9", 139.740, 123.000], ["M9", 139.740, 125.000], ["M9", 139.740, 127.000], ["M9", 197.340, 113.000], ["M9", 197.340, 115.000], ["M9", 197.340, 117.000], ["M9", 197.340, 119.000], ["M9", 197.340, 121.000], ["M9", 197.340, 123.000], ["M9", 197.340, 125.000], ["M9", 197.340, 127.000], ["M9", 254.940, 113.000], ["M9", 254.940, 115.000], ["M9", 254.940, 117.000], ["M9", 254.940, 119.000], ["M9", 254.940, 121.000], ["M9", 254.940, 123.000], ["M9", 254.940, 125.000], ["M9", 254.940, 127.000], ["M9", 312.540, 113.000], ["M9", 312.540, 115.000], ["M9", 312.540, 117.000], ["M9", 312.540, 119.000], ["M9", 312.540, 121.000], ["M9", 312.540, 123.000], ["M9", 312.540, 125.000], ["M9", 312.540, 127.000], ["M9", 370.140, 113.000], ["M9", 370.140, 115.000], ["M9", 370.140, 117.000], ["M9", 370.140, 119.000], ["M9", 370.140, 121.000], ["M9", 370.140, 123.000], ["M9", 370.140, 125.000], ["M9", 370.140, 127.000], ["M9", 427.740, 113.000], ["M9", 427.740, 115.000], ["M9", 427.740, 117.000], ["M9", 427.740, 119.000], ["M9", 427.740, 121.000], ["M9", 427.740, 123.000], ["M9", 427.740, 125.000], ["M9", 427.740, 127.000], ["M9", 485.340, 113.000], ["M9", 485.340, 115.000], ["M9", 485.340, 117.000], ["M9", 485.340, 119.000], ["M9", 485.340, 121.000], ["M9", 485.340, 123.000], ["M9", 485.340, 125.000], ["M9", 485.340, 127.000]]
-sources.VSS = [["M9", 65.340, 29.000], ["M9", 65.340, 31.000], ["M9", 65.340, 33.000], ["M9", 65.340, 35.000], ["M9", 65.340, 37.000], ["M9", 65.340, 39.000], ["M9", 65.340, 41.000], ["M9", 65.340, 43.000], ["M9", 122.940, 29.000], ["M9", 122.940, 31.000], ["M9", 122.940, 33.000], ["M9", 122.940, 35.000], ["M9", 122.940, 37.000], ["M9", 122.940, 39.000], ["M9", 122.940, 41.000], ["M9", 122.940, 43.000], ["M9", 180.540, 29.000], ["M9", 180.540, 31.000], ["M9", 180.540, 33.000], ["M9", 180.540, 35.000], ["M9", 180.540, 37.000], ["M9", 180.540, 39.000], ["M9", 180.540, 41.000], ["M9", 180.540, 43.000], ["M9", 238.140, 29.000], ["M9", 238.140, 31.000], ["M9", 238.140, 33.000], ["M9", 238.140, 35.000], ["M9", 238.140, 37.000], ["M9", 238.140, 39.000], ["M9", 238.140, 41.000], ["M9", 238.140, 43.000], ["M9", 295.740, 29.000], ["M9", 295.740, 31.000], ["M9", 295.740, 33.000], ["M9", 295.740, 35.000], ["M9", 295.740, 37.000], ["M9", 295.740, 39.000], ["M9", 295.740, 41.000], ["M9", 295.740, 43.000], ["M9", 353.340, 29.000], ["M9", 353.340, 31.000], ["M9", 353.340, 33.000], ["M9", 353.340, 35.000], ["M9", 353.340, 37.000], ["M9", 353.340, 39.000], ["M9", 353.340, 41.000], ["M9", 353.340, 43.000], ["M9", 410.940, 29.000], ["M9", 410.940, 31.000], ["M9", 410.940, 33.000], ["M9", 410.940, 35.000], ["M9", 410.940, 37.000], ["M9", 410.940, 39.000], ["M9", 410.940, 41.000], ["M9", 410.940, 43.000], ["M9", 468.540, 29.000], ["M9", 468.540, 31.000], ["M9", 468.540, 33.000], ["M9", 468.540, 35.000], ["M9", 468.540, 37.000], ["M9", 468.540, 39.000], ["M9", 468.540, 41.000], ["M9", 468.540, 43.000], ["M9", 526.140, 29.000], ["M9", 526.140, 31.000], ["M9", 526.140, 33.000], ["M9", 526.140, 35.000], ["M9", 526.140, 37.000], ["M9", 526.140, 39.000], ["M9", 526.140, 41.000], ["M9", 526.140, 43.000], ["M9", 65.340, 77.000], ["M9", 65.340, 79.000], ["M9", 65.340, 81.000], ["M9", 65.340, 83.000], ["M9", 65.340, 85.000], ["M9", 65.340, 87.000], ["M9", 65.340, 89.000], ["M9", 65.340, 91.000], ["M9", 122.940, 77.000], ["M9", 122.940, 79.000], ["M9", 122.940, 81.000], ["M9", 122.940, 83.000], ["M9", 122.940, 85.000], ["M9", 122.940, 87.000], ["M9", 122.940, 89.000], ["M9", 122.940, 91.000], ["M9", 180.540, 77.000], ["M9", 180.540, 79.000], ["M9", 180.540, 81.000], ["M9", 180.540, 83.000], ["M9", 180.540, 85.000], ["M9", 180.540, 87.000], ["M9", 180.540, 89.000], ["M9", 180.540, 91.000], ["M9", 238.140, 77.000], ["M9", 238.140, 79.000], ["M9", 238.140, 81.000], ["M9", 238.140, 83.000], ["M9", 238.140, 85.000], ["M9", 238.140, 87.000], ["M9", 238.140, 89.000], ["M9", 238.140, 91.000], ["M9", 295.740, 77.000], ["M9", 295.740, 79.000], ["M9", 295.740, 81.000], ["M9", 295.740, 83.000], ["M9", 295.740, 85.000], ["M9", 295.740, 87.000], ["M9", 295.740, 89.000], ["M9", 295.740, 91.000], ["M9", 353.340, 77.000], ["M9", 353.340, 79.000], ["M9", 353.340, 81.000], ["M9", 353.340, 83.000], ["M9", 353.340, 85.000], ["M9", 353.340, 87.000], ["M9", 353.340, 89.000], ["M9", 353.340, 91.000], ["M9", 410.940, 77.000], ["M9", 410.940, 79.000], ["M9", 410.940, 81.000], ["M9", 410.940, 83.000], ["M9", 410.940, 85.000], ["M9", 410.940, 87.000], ["M9", 410.940, 89.000], ["M9", 410.940, 91.000], ["M9", 468.540, 77.000], ["M9", 468.540, 79.000], ["M9", 468.540, 81.000], ["M9", 468.540, 83.000], ["M9", 468.540, 85.000], ["M9", 468.540, 87.000], ["M9", 468.540, 89.000], ["M9", 468.540, 91.000], ["M9", 526.140, 77.000], ["M9", 526.140, 79.000], ["M9", 526.140, 81.000], ["M9", 526.140, 83.000], ["M9", 526.140, 85.000], ["M9", 526.140, 87.000], ["M9", 526.140, 89.000], ["M9", 526.140, 91.000], ["M9", 65.340, 125.000], ["M9", 65.340, 127.000], ["M9", 65.340, 129.000], ["M9", 65.340, 131.000], ["M9", 65.340, 133.000], ["M9", 65.340, 135.000], ["M9", 65.340, 137.000], ["M9", 65.340, 139.000], ["M9", 122.940, 125.000], ["M9", 122.940, 127.000], ["M9", 122.940, 129.000], ["M9", 122.940, 131.000], ["M9", 122.940, 133.000], ["M9", 122.940, 135.000], ["M9", 122.940, 137.000], ["M9", 122.940, 139.000], ["M9", 180.540, 125.000], ["M9", 180.540, 127.000], ["M9", 180.540, 129.000], ["M9", 180.540, 131.000], ["M9", 180.540, 133.000], ["M9", 180.540, 135.000], ["M9", 180.540, 137.000], ["M9", 180.540, 139.000], ["M9", 238.140, 125.000], ["M9", 238.140, 127.000], ["M9", 238.140, 129.000], ["M9", 238.140, 131.000], ["M9", 238.140, 133.000], ["M9", 238.140, 135.000], ["M9", 238.140, 137.000], ["M9", 238.140, 139.000], ["M9", 295.740, 125.000], ["M9", 295.740, 127.000], ["M9", 295.740, 129.000], ["M9", 295.740, 131.000], ["M9", 295.740, 133.000], ["M9", 295.740, 135.000], ["M9", 295.740, 137.000], ["M9", 295.740, 139.000], ["M9", 353.340, 125.000], ["M9", 353.340, 127.000], ["M9", 353.340, 129.000], ["M9", 353.340, 131.000], ["M9", 353.340, 133.000], ["M9", 353.340, 135.000], ["M9", 353.340, 137.000], ["M9", 353.340, 139.000], ["M9", 410.940, 125.000], ["M9", 410.940, 127.000], ["M9", 410.940, 129.000], ["M9", 410.940, 131.000], ["M9", 410.940, 133.000], ["M9", 410.940, 135.000], ["M9", 410.940, 137.000], ["M9", 410.940, 139.000], ["M9", 468.540, 125.000], ["M9", 468.540, 127.000], ["M9", 468.540, 129.000], ["M9", 468.540, 131.000], ["M9", 468.540, 133.000], ["M9", 468.540, 135.000], ["M9", 468.540, 137.000], ["M9", 468.540, 139.000], ["M9", 526.140, 125.000], ["M9", 526.140, 127.000], ["M9", 526.140, 129.000], ["M9", 526.140, 131.000], ["M9", 526.140, 133.000], ["M9", 526.140, 135.000], ["M9", 526.140, 137.000], ["M9", 526.140, 139.000]]
+sources.VDD = [["M9", 35.500, 17.000], ["M9", 35.500, 19.000], ["M9", 35.500, 21.000], ["M9", 35.500, 23.000], ["M9", 35.500, 25.000], ["M9", 35.500, 27.000], ["M9", 35.500, 29.000], ["M9", 35.500, 31.000], ["M9", 29.500, 17.000], ["M9", 29.500, 19.000], ["M9", 29.500, 21.000], ["M9", 29.500, 23.000], ["M9", 29.500, 25.000], ["M9", 29.500, 27.000], ["M9", 29.500, 29.000], ["M9", 29.500, 31.000], ["M9", 23.500, 17.000], ["M9", 23.500, 19.000], ["M9", 23.500, 21.000], ["M9", 23.500, 23.000], ["M9", 23.500, 25.000], ["M9", 23.500, 27.000], ["M9", 23.500, 29.000], ["M9", 23.500, 31.000], ["M9", 89.500, 17.000], ["M9", 89.500, 19.000], ["M9", 89.500, 21.000], ["M9", 89.500, 23.000], ["M9", 89.500, 25.000], ["M9", 89.500, 27.000], ["M9", 89.500, 29.000], ["M9", 89.500, 31.000], ["M9", 83.500, 17.000], ["M9", 83.500, 19.000], ["M9", 83.500, 21.000], ["M9", 83.500, 23.000], ["M9", 83.500, 25.000], ["M9", 83.500, 27.000], ["M9", 83.500, 29.000], ["M9", 83.500, 31.000], ["M9", 149.500, 17.000], ["M9", 149.500, 19.000], ["M9", 149.500, 21.000], ["M9", 149.500, 23.000], ["M9", 149.500, 25.000], ["M9", 149.500, 27.000], ["M9", 149.500, 29.000], ["M9", 149.500, 31.000], ["M9", 143.500, 17.000], ["M9", 143.500, 19.000], ["M9", 143.500, 21.000], ["M9", 143.500, 23.000], ["M9", 143.500, 25.000], ["M9", 143.500, 27.000], ["M9", 143.500, 29.000], ["M9", 143.500, 31.000], ["M9", 137.500, 17.000], ["M9", 137.500, 19.000], ["M9", 137.500, 21.000], ["M9", 137.500, 23.000], ["M9", 137.500, 25.000], ["M9", 137.500, 27.000], ["M9", 137.500, 29.000], ["M9", 137.500, 31.000], ["M9", 209.500, 17.000], ["M9", 209.500, 19.000], ["M9", 209.500, 21.000], ["M9", 209.500, 23.000], ["M9", 209.500, 25.000], ["M9", 209.500, 27.000], ["M9", 209.500, 29.000], ["M9", 209.500, 31.000], ["M9", 203.500, 17.000], ["M9", 203.500, 19.000], ["M9", 203.500, 21.000], ["M9", 203.500, 23.000], ["M9", 203.500, 25.000], ["M9", 203.500, 27.000], ["M9", 203.500, 29.000], ["M9", 203.500, 31.000], ["M9", 197.500, 17.000], ["M9", 197.500, 19.000], ["M9", 197.500, 21.000], ["M9", 197.500, 23.000], ["M9", 197.500, 25.000], ["M9", 197.500, 27.000], ["M9", 197.500, 29.000], ["M9", 197.500, 31.000], ["M9", 263.500, 17.000], ["M9", 263.500, 19.000], ["M9", 263.500, 21.000], ["M9", 263.500, 23.000], ["M9", 263.500, 25.000], ["M9", 263.500, 27.000], ["M9", 263.500, 29.000], ["M9", 263.500, 31.000], ["M9", 257.500, 17.000], ["M9", 257.500, 19.000], ["M9", 257.500, 21.000], ["M9", 257.500, 23.000], ["M9", 257.500, 25.000], ["M9", 257.500, 27.000], ["M9", 257.500, 29.000], ["M9", 257.500, 31.000], ["M9", 251.500, 17.000], ["M9", 251.500, 19.000], ["M9", 251.500, 21.000], ["M9", 251.500, 23.000], ["M9", 251.500, 25.000], ["M9", 251.500, 27.000], ["M9", 251.500, 29.000], ["M9", 251.500, 31.000], ["M9", 323.500, 17.000], ["M9", 323.500, 19.000], ["M9", 323.500, 21.000], ["M9", 323.500, 23.000], ["M9", 323.500, 25.000], ["M9", 323.500, 27.000], ["M9", 323.500, 29.000], ["M9", 323.500, 31.000], ["M9", 317.500, 17.000], ["M9", 317.500, 19.000], ["M9", 317.500, 21.000], ["M9", 317.500, 23.000], ["M9", 317.500, 25.000], ["M9", 317.500, 27.000], ["M9", 317.500, 29.000], ["M9", 317.500, 31.000], ["M9", 311.500, 17.000], ["M9", 311.500, 19.000], ["M9", 311.500, 21.000], ["M9", 311.500, 23.000], ["M9", 311.500, 25.000], ["M9", 311.500, 27.000], ["M9", 311.500, 29.000], ["M9", 311.500, 31.000], ["M9", 377.500, 17.000], ["M9", 377.500, 19.000], ["M9", 377.500, 21.000], ["M9", 377.500, 23.000], ["M9", 377.500, 25.000], ["M9", 377.500, 27.000], ["M9", 377.500, 29.000], ["M9", 377.500, 31.000], ["M9", 371.500, 17.000], ["M9", 371.500, 19.000], ["M9", 371.500, 21.000], ["M9", 371.500, 23.000], ["M9", 371.500, 25.000], ["M9", 371.500, 27.000], ["M9", 371.500, 29.000], ["M9", 371.500, 31.000], ["M9", 437.500, 17.000], ["M9", 437.500, 19.000], ["M9", 437.500, 21.000], ["M9", 437.500, 23.000], ["M9", 437.500, 25.000], ["M9", 437.500, 27.000], ["M9", 437.500, 29.000], ["M9", 437.500, 31.000], ["M9", 431.500, 17.000], ["M9", 431.500, 19.000], ["M9", 431.500, 21.000], ["M9", 431.500, 23.000], ["M9", 431.500, 25.000], ["M9", 431.500, 27.000], ["M9", 431.500, 29.000], ["M9", 431.500, 31.000], ["M9", 425.500, 17.000], ["M9", 425.500, 19.000], ["M9", 425.500, 21.000], ["M9", 425.500, 23.000], ["M9", 425.500, 25.000], ["M9", 425.500, 27.000], ["M9", 425.500, 29.000], ["M9", 425.500, 31.000], ["M9", 497.500, 17.000], ["M9", 497.500, 19.000], ["M9", 497.500, 21.000], ["M9", 497.500, 23.000], ["M9", 497.500, 25.000], ["M9", 497.500, 27.000], ["M9", 497.500, 29.000], ["M9", 497.500, 31.000], ["M9", 491.500, 17.000], ["M9", 491.500, 19.000], ["M9", 491.500, 21.000], ["M9", 491.500, 23.000], ["M9", 491.500, 25.000], ["M9", 491.500, 27.000], ["M9", 491.500, 29.000], ["M9", 491.500, 31.000], ["M9", 485.500, 17.000], ["M9", 485.500, 19.000], ["M9", 485.500, 21.000], ["M9", 485.500, 23.000], ["M9", 485.500, 25.000], ["M9", 485.500, 27.000], ["M9", 485.500, 29.000], ["M9", 485.500, 31.000], ["M9", 35.500, 65.000], ["M9", 35.500, 67.000], ["M9", 35.500, 69.000], ["M9", 35.500, 71.000], ["M9", 35.500, 73.000], ["M9", 35.500, 75.000], ["M9", 35.500, 77.000], ["M9", 35.500, 79.000], ["M9", 29.500, 65.000], ["M9", 29.500, 67.000], ["M9", 29.500, 69.000], ["M9", 29.500, 71.000], ["M9", 29.500, 73.000], ["M9", 29.500, 75.000], ["M9", 29.500, 77.000], ["M9", 29.500, 79.000], ["M9", 23.500, 65.000], ["M9", 23.500, 67.000], ["M9", 23.500, 69.000], ["M9", 23.500, 71.000], ["M9", 23.500, 73.000], ["M9", 23.500, 75.000], ["M9", 23.500, 77.000], ["M9", 23.500, 79.000], ["M9", 89.500, 65.000], ["M9", 89.500, 67.000], ["M9", 89.500, 69.000], ["M9", 89.500, 71.000], ["M9", 89.500, 73.000], ["M9", 89.500, 75.000], ["M9", 89.500, 77.000], ["M9", 89.500, 79.000], ["M9", 83.500, 65.000], ["M9", 83.500, 67.000], ["M9", 83.500, 69.000], ["M9", 83.500, 71.000], ["M9", 83.500, 73.000], ["M9", 83.500, 75.000], ["M9", 83.500, 77.000], ["M9", 83.500, 79.000], ["M9", 149.500, 65.000], ["M9", 149.500, 67.000], ["M9", 149.500, 69.000], ["M9", 149.500, 71.000], ["M9", 149.500, 73.000], ["M9", 149.500, 75.000], ["M9", 149.500, 77.000], ["M9", 149.500, 79.000], ["M9", 143.500, 65.000], ["M9", 143.500, 67.000], ["M9", 143.500, 69.000], ["M9", 143.500, 71.000], ["M9", 143.500, 73.000], ["M9", 143.500, 75.000], ["M9", 143.500, 77.000], ["M9", 143.500, 79.000], ["M9", 137.500, 65.000], ["M9", 137.500, 67.000], ["M9", 137.500, 69.000], ["M9", 137.500, 71.000], ["M9", 137.500, 73.000], ["M9", 137.500, 75.000], ["M9", 137.500, 77.000], ["M9", 137.500, 79.000], ["M9", 209.500, 65.000], ["M9", 209.500, 67.000], ["M9", 209.500, 69.000], ["M9", 209.500, 71.000], ["M9", 209.500, 73.000], ["M9", 209.500, 75.000], ["M9", 209.500, 77.000], ["M9", 209.500, 79.000], ["M9", 203.500, 65.000], ["M9", 203.500, 67.000], ["M9", 203.500, 69.000], ["M9", 203.500, 71.000], ["M9", 203.500, 73.000], ["M9", 203.500, 75.000], ["M9", 203.500, 77.000], ["M9", 203.500, 79.000], ["M9", 197.500, 65.000], ["M9", 197.500, 67.000], ["M9", 197.500, 69.000], ["M9", 197.500, 71.000], ["M9", 197.500, 73.000], ["M9", 197.500, 75.000], ["M9", 197.500, 77.000], ["M9", 197.500, 79.000], ["M9", 263.500, 65.000], ["M9", 263.500, 67.000], ["M9", 263.500, 69.000], ["M9", 263.500, 71.000], ["M9", 263.500, 73.000], ["M9", 263.500, 75.000], ["M9", 263.500, 77.000], ["M9", 263.500, 79.000], ["M9", 257.500, 65.000], ["M9", 257.500, 67.000], ["M9", 257.500, 69.000], ["M9", 257.500, 71.000], ["M9", 257.500, 73.000], ["M9", 257.500, 75.000], ["M9", 257.500, 77.000], ["M9", 257.500, 79.000], ["M9", 251.500, 65.000], ["M9", 251.500, 67.000], ["M9", 251.500, 69.000], ["M9", 251.500, 71.000], ["M9", 251.500, 73.000], ["M9", 251.500, 75.000], ["M9", 251.500, 77.000], ["M9", 251.500, 79.000], ["M9", 323.500, 65.000], ["M9", 323.500, 67.000], ["M9", 323.500, 69.000], ["M9", 323.500, 71.000], ["M9", 323.500, 73.000], ["M9", 323.500, 75.000], ["M9", 323.500, 77.000], ["M9", 323.500, 79.000], ["M9", 317.500, 65.000], ["M9", 317.500, 67.000], ["M9", 317.500, 69.000], ["M9", 317.500, 71.000], ["M9", 317.500, 73.000], ["M9", 317.500, 75.000], ["M9", 317.500, 77.000], ["M9", 317.500, 79.000], ["M9", 311.500, 65.000], ["M9", 311.500, 67.000], ["M9", 311.500, 69.000], ["M9", 311.500, 71.000], ["M9", 311.500, 73.000], ["M9", 311.500, 75.000], ["M9", 311.500, 77.000], ["M9", 311.500, 79.000], ["M9", 377.500, 65.000], ["M9", 377.500, 67.000], ["M9", 377.500, 69.000], ["M9", 377.500, 71.000], ["M9", 377.500, 73.000], ["M9", 377.500, 75.000], ["M9", 377.500, 77.000], ["M9", 377.500, 79.000], ["M9", 371.500, 65.000], ["M9", 371.500, 67.000], ["M9", 371.500, 69.000], ["M9", 371.500, 71.000], ["M9", 371.500, 73.000], ["M9", 371.500, 75.000], ["M9", 371.500, 77.000], ["M9", 371.500, 79.000], ["M9", 437.500, 65.000], ["M9", 437.500, 67.000], ["M9", 437.500, 69.000], ["M9", 437.500, 71.000], ["M9", 437.500, 73.000], ["M9", 437.500, 75.000], ["M9", 437.500, 77.000], ["M9", 437.500, 79.000], ["M9", 431.500, 65.000], ["M9", 431.500, 67.000], ["M9", 431.500, 69.000], ["M9", 431.500, 71.000], ["M9", 431.500, 73.000], ["M9", 431.500, 75.000], ["M9", 431.500, 77.000], ["M9", 431.500, 79.000], ["M9", 425.500, 65.000], ["M9", 425.500, 67.000], ["M9", 425.500, 69.000], ["M9", 425.500, 71.000], ["M9", 425.500, 73.000], ["M9", 425.500, 75.000], ["M9", 425.500, 77.000], ["M9", 425.500, 79.000], ["M9", 497.500, 65.000], ["M9", 497.500, 67.000], ["M9", 497.500, 69.000], ["M9", 497.500, 71.000], ["M9", 497.500, 73.000], ["M9", 497.500, 75.000], ["M9", 497.500, 77.000], ["M9", 497.500, 79.000], ["M9", 491.500, 65.000], ["M9", 491.500, 67.000], ["M9", 491.500, 69.000], ["M9", 491.500, 71.000], ["M9", 491.500, 73.000], ["M9", 491.500, 75.000], ["M9", 491.500, 77.000], ["M9", 491.500, 79.000], ["M9", 485.500, 65.000], ["M9", 485.500, 67.000], ["M9", 485.500, 69.000], ["M9", 485.500, 71.000], ["M9", 485.500, 73.000], ["M9", 485.500, 75.000], ["M9", 485.500, 77.000], ["M9", 485.500, 79.000], ["M9", 35.500, 113.000], ["M9", 35.500, 115.000], ["M9", 35.500, 117.000], ["M9", 35.500, 119.000], ["M9", 35.500, 121.000], ["M9", 35.500, 123.000], ["M9", 35.500, 125.000], ["M9", 35.500, 127.000], ["M9", 29.500, 113.000], ["M9", 29.500, 115.000], ["M9", 29.500, 117.000], ["M9", 29.500, 119.000], ["M9", 29.500, 121.000], ["M9", 29.500, 123.000], ["M9", 29.500, 125.000], ["M9", 29.500, 127.000], ["M9", 23.500, 113.000], ["M9", 23.500, 115.000], ["M9", 23.500, 117.000], ["M9", 23.500, 119.000], ["M9", 23.500, 121.000], ["M9", 23.500, 123.000], ["M9", 23.500, 125.000], ["M9", 23.500, 127.000], ["M9", 89.500, 113.000], ["M9", 89.500, 115.000], ["M9", 89.500, 117.000], ["M9", 89.500, 119.000], ["M9", 89.500, 121.000], ["M9", 89.500, 123.000], ["M9", 89.500, 125.000], ["M9", 89.500, 127.000], ["M9", 83.500, 113.000], ["M9", 83.500, 115.000], ["M9", 83.500, 117.000], ["M9", 83.500, 119.000], ["M9", 83.500, 121.000], ["M9", 83.500, 123.000], ["M9", 83.500, 125.000], ["M9", 83.500, 127.000], ["M9", 149.500, 113.000], ["M9", 149.500, 115.000], ["M9", 149.500, 117.000], ["M9", 149.500, 119.000], ["M9", 149.500, 121.000], ["M9", 149.500, 123.000], ["M9", 149.500, 125.000], ["M9", 149.500, 127.000], ["M9", 143.500, 113.000], ["M9", 143.500, 115.000], ["M9", 143.500, 117.000], ["M9", 143.500, 119.000], ["M9", 143.500, 121.000], ["M9", 143.500, 123.000], ["M9", 143.500, 125.000], ["M9", 143.500, 127.000], ["M9", 137.500, 113.000], ["M9", 137.500, 115.000], ["M9", 137.500, 117.000], ["M9", 137.500, 119.000], ["M9", 137.500, 121.000], ["M9", 137.500, 123.000], ["M9", 137.500, 125.000], ["M9", 137.500, 127.000], ["M9", 209.500, 113.000], ["M9", 209.500, 115.000], ["M9", 209.500, 117.000], ["M9", 209.500, 119.000], ["M9", 209.500, 121.000], ["M9", 209.500, 123.000], ["M9", 209.500, 125.000], ["M9", 209.500, 127.000], ["M9", 203.500, 113.000], ["M9", 203.500, 115.000], ["M9", 203.500, 117.000], ["M9", 203.500, 119.000], ["M9", 203.500, 121.000], ["M9", 203.500, 123.000], ["M9", 203.500, 125.000], ["M9", 203.500, 127.000], ["M9", 197.500, 113.000], ["M9", 197.500, 115.000], ["M9", 197.500, 117.000], ["M9", 197.500, 119.000], ["M9", 197.500, 121.000], ["M9", 197.500, 123.000], ["M9", 197.500, 125.000], ["M9", 197.500, 127.000], ["M9", 263.500, 113.000], ["M9", 263.500, 115.000], ["M9", 263.500, 117.000], ["M9", 263.500, 119.000], ["M9", 263.500, 121.000], ["M9", 263.500, 123.000], ["M9", 263.500, 125.000], ["M9", 263.500, 127.000], ["M9", 257.500, 113.000], ["M9", 257.500, 115.000], ["M9", 257.500, 117.000], ["M9", 257.500, 119.000], ["M9", 257.500, 121.000], ["M9", 257.500, 123.000], ["M9", 257.500, 125.000], ["M9", 257.500, 127.000], ["M9", 251.500, 113.000], ["M9", 251.500, 115.000], ["M9", 251.500, 117.000], ["M9", 251.500, 119.000], ["M9", 251.500, 121.000], ["M9", 251.500, 123.000], ["M9", 251.500, 125.000], ["M9", 251.500, 127.000], ["M9", 323.500, 113.000], ["M9", 323.500, 115.000], ["M9", 323.500, 117.000], ["M9", 323.500, 119.000], ["M9", 323.500, 121.000], ["M9", 323.500, 123.000], ["M9", 323.500, 125.000], ["M9", 323.500, 127.000], ["M9", 317.500, 113.000], ["M9", 317.500, 115.000], ["M9", 317.500, 117.000], ["M9", 317.500, 119.000], ["M9", 317.500, 121.000], ["M9", 317.500, 123.000], ["M9", 317.500, 125.000], ["M9", 317.500, 127.000], ["M9", 311.500, 113.000], ["M9", 311.500, 115.000], ["M9", 311.500, 117.000], ["M9", 311.500, 119.000], ["M9", 311.500, 121.000], ["M9", 311.500, 123.000], ["M9", 311.500, 125.000], ["M9", 311.500, 127.000], ["M9", 377.500, 113.000], ["M9", 377.500, 115.000], ["M9", 377.500, 117.000], ["M9", 377.500, 119.000], ["M9", 377.500, 121.000], ["M9", 377.500, 123.000], ["M9", 377.500, 125.000], ["M9", 377.500, 127.000], ["M9", 371.500, 113.000], ["M9", 371.500, 115.000], ["M9", 371.500, 117.000], ["M9", 371.500, 119.000], ["M9", 371.500, 121.000], ["M9", 371.500, 123.000], ["M9", 371.500, 125.000], ["M9", 371.500, 127.000], ["M9", 437.500, 113.000], ["M9", 437.500, 115.000], ["M9", 437.500, 117.000], ["M9", 437.500, 119.000], ["M9", 437.500, 121.000], ["M9", 437.500, 123.000], ["M9", 437.500, 125.000], ["M9", 437.500, 127.000], ["M9", 431.500, 113.000], ["M9", 431.500, 115.000], ["M9", 431.500, 117.000], ["M9", 431.500, 119.000], ["M9", 431.500, 121.000], ["M9", 431.500, 123.000], ["M9", 431.500, 125.000], ["M9", 431.500, 127.000], ["M9", 425.500, 113.000], ["M9", 425.500, 115.000], ["M9", 425.500, 117.000], ["M9", 425.500, 119.000], ["M9", 425.500, 121.000], ["M9", 425.500, 123.000], ["M9", 425.500, 125.000], ["M9", 425.500, 127.000], ["M9", 497.500, 113.000], ["M9", 497.500, 115.000], ["M9", 497.500, 117.000], ["M9", 497.500, 119.000], ["M9", 497.500, 121.000], ["M9", 497.500, 123.000], ["M9", 497.500, 125.000], ["M9", 497.500, 127.000], ["M9", 491.500, 113.000], ["M9", 491.500, 115.000], ["M9", 491.500, 117.000], ["M9", 491.500, 119.000], ["M9", 491.500, 121.000], ["M9", 491.500, 123.000], ["M9", 491.500, 125.000], ["M9", 491.500, 127.000], ["M9", 485.500, 113.000], ["M9", 485.500, 115.000], ["M9", 485.500, 117.000], ["M9", 485.500, 119.000], ["M9", 485.500, 121.000], ["M9", 485.500, 123.000], ["M9", 485.500, 125.000], ["M9", 485.500, 127.000]]
+sources.VSS = [["M9", 62.500, 29.000], ["M9", 62.500, 31.000], ["M9", 62.500, 33.000], ["M9", 62.500, 35.000], ["M9", 62.500, 37.000], ["M9", 62.500, 39.000], ["M9", 62.500, 41.000], ["M9", 62.500, 43.000], ["M9", 56.500, 29.000], ["M9", 56.500, 31.000], ["M9", 56.500, 33.000], ["M9", 56.500, 35.000], ["M9", 56.500, 37.000], ["M9", 56.500, 39.000], ["M9", 56.500, 41.000], ["M9", 56.500, 43.000], ["M9", 50.500, 29.000], ["M9", 50.500, 31.000], ["M9", 50.500, 33.000], ["M9", 50.500, 35.000], ["M9", 50.500, 37.000], ["M9", 50.500, 39.000], ["M9", 50.500, 41.000], ["M9", 50.500, 43.000], ["M9", 122.500, 29.000], ["M9", 122.500, 31.000], ["M9", 122.500, 33.000], ["M9", 122.500, 35.000], ["M9", 122.500, 37.000], ["M9", 122.500, 39.000], ["M9", 122.500, 41.000], ["M9", 122.500, 43.000], ["M9", 116.500, 29.000], ["M9", 116.500, 31.000], ["M9", 116.500, 33.000], ["M9", 116.500, 35.000], ["M9", 116.500, 37.000], ["M9", 116.500, 39.000], ["M9", 116.500, 41.000], ["M9", 116.500, 43.000], ["M9", 110.500, 29.000], ["M9", 110.500, 31.000], ["M9", 110.500, 33.000], ["M9", 110.500, 35.000], ["M9", 110.500, 37.000], ["M9", 110.500, 39.000], ["M9", 110.500, 41.000], ["M9", 110.500, 43.000], ["M9", 176.500, 29.000], ["M9", 176.500, 31.000], ["M9", 176.500, 33.000], ["M9", 176.500, 35.000], ["M9", 176.500, 37.000], ["M9", 176.500, 39.000], ["M9", 176.500, 41.000], ["M9", 176.500, 43.000], ["M9", 170.500, 29.000], ["M9", 170.500, 31.000], ["M9", 170.500, 33.000], ["M9", 170.500, 35.000], ["M9", 170.500, 37.000], ["M9", 170.500, 39.000], ["M9", 170.500, 41.000], ["M9", 170.500, 43.000], ["M9", 236.500, 29.000], ["M9", 236.500, 31.000], ["M9", 236.500, 33.000], ["M9", 236.500, 35.000], ["M9", 236.500, 37.000], ["M9", 236.500, 39.000], ["M9", 236.500, 41.000], ["M9", 236.500, 43.000], ["M9", 230.500, 29.000], ["M9", 230.500, 31.000], ["M9", 230.500, 33.000], ["M9", 230.500, 35.000], ["M9", 230.500, 37.000], ["M9", 230.500, 39.000], ["M9", 230.500, 41.000], ["M9", 230.500, 43.000], ["M9", 224.500, 29.000], ["M9", 224.500, 31.000], ["M9", 224.500, 33.000], ["M9", 224.500, 35.000], ["M9", 224.500, 37.000], ["M9", 224.500, 39.000], ["M9", 224.500, 41.000], ["M9", 224.500, 43.000], ["M9", 290.500, 29.000], ["M9", 290.500, 31.000], ["M9", 290.500, 33.000], ["M9", 290.500, 35.000], ["M9", 290.500, 37.000], ["M9", 290.500, 39.000], ["M9", 290.500, 41.000], ["M9", 290.500, 43.000], ["M9", 284.500, 29.000], ["M9", 284.500, 31.000], ["M9", 284.500, 33.000], ["M9", 284.500, 35.000], ["M9", 284.500, 37.000], ["M9", 284.500, 39.000], ["M9", 284.500, 41.000], ["M9", 284.500, 43.000], ["M9", 350.500, 29.000], ["M9", 350.500, 31.000], ["M9", 350.500, 33.000], ["M9", 350.500, 35.000], ["M9", 350.500, 37.000], ["M9", 350.500, 39.000], ["M9", 350.500, 41.000], ["M9", 350.500, 43.000], ["M9", 344.500, 29.000], ["M9", 344.500, 31.000], ["M9", 344.500, 33.000], ["M9", 344.500, 35.000], ["M9", 344.500, 37.000], ["M9", 344.500, 39.000], ["M9", 344.500, 41.000], ["M9", 344.500, 43.000], ["M9", 338.500, 29.000], ["M9", 338.500, 31.000], ["M9", 338.500, 33.000], ["M9", 338.500, 35.000], ["M9", 338.500, 37.000], ["M9", 338.500, 39.000], ["M9", 338.500, 41.000], ["M9", 338.500, 43.000], ["M9", 410.500, 29.000], ["M9", 410.500, 31.000], ["M9", 410.500, 33.000], ["M9", 410.500, 35.000], ["M9", 410.500, 37.000], ["M9", 410.500, 39.000], ["M9", 410.500, 41.000], ["M9", 410.500, 43.000], ["M9", 404.500, 29.000], ["M9", 404.500, 31.000], ["M9", 404.500, 33.000], ["M9", 404.500, 35.000], ["M9", 404.500, 37.000], ["M9", 404.500, 39.000], ["M9", 404.500, 41.000], ["M9", 404.500, 43.000], ["M9", 398.500, 29.000], ["M9", 398.500, 31.000], ["M9", 398.500, 33.000], ["M9", 398.500, 35.000], ["M9", 398.500, 37.000], ["M9", 398.500, 39.000], ["M9", 398.500, 41.000], ["M9", 398.500, 43.000], ["M9", 464.500, 29.000], ["M9", 464.500, 31.000], ["M9", 464.500, 33.000], ["M9", 464.500, 35.000], ["M9", 464.500, 37.000], ["M9", 464.500, 39.000], ["M9", 464.500, 41.000], ["M9", 464.500, 43.000], ["M9", 458.500, 29.000], ["M9", 458.500, 31.000], ["M9", 458.500, 33.000], ["M9", 458.500, 35.000], ["M9", 458.500, 37.000], ["M9", 458.500, 39.000], ["M9", 458.500, 41.000], ["M9", 458.500, 43.000], ["M9", 524.500, 29.000], ["M9", 524.500, 31.000], ["M9", 524.500, 33.000], ["M9", 524.500, 35.000], ["M9", 524.500, 37.000], ["M9", 524.500, 39.000], ["M9", 524.500, 41.000], ["M9", 524.500, 43.000], ["M9", 518.500, 29.000], ["M9", 518.500, 31.000], ["M9", 518.500, 33.000], ["M9", 518.500, 35.000], ["M9", 518.500, 37.000], ["M9", 518.500, 39.000], ["M9", 518.500, 41.000], ["M9", 518.500, 43.000], ["M9", 512.500, 29.000], ["M9", 512.500, 31.000], ["M9", 512.500, 33.000], ["M9", 512.500, 35.000], ["M9", 512.500, 37.000], ["M9", 512.500, 39.000], ["M9", 512.500, 41.000], ["M9", 512.500, 43.000], ["M9", 62.500, 77.000], ["M9", 62.500, 79.000], ["M9", 62.500, 81.000], ["M9", 62.500, 83.000], ["M9", 62.500, 85.000], ["M9", 62.500, 87.000], ["M9", 62.500, 89.000], ["M9", 62.500, 91.000], ["M9", 56.500, 77.000], ["M9", 56.500, 79.000], ["M9", 56.500, 81.000], ["M9", 56.500, 83.000], ["M9", 56.500, 85.000], ["M9", 56.500, 87.000], ["M9", 56.500, 89.000], ["M9", 56.500, 91.000], ["M9", 50.500, 77.000], ["M9", 50.500, 79.000], ["M9", 50.500, 81.000], ["M9", 50.500, 83.000], ["M9", 50.500, 85.000], ["M9", 50.500, 87.000], ["M9", 50.500, 89.000], ["M9", 50.500, 91.000], ["M9", 122.500, 77.000], ["M9", 122.500, 79.000], ["M9", 122.500, 81.000], ["M9", 122.500, 83.000], ["M9", 122.500, 85.000], ["M9", 122.500, 87.000], ["M9", 122.500, 89.000], ["M9", 122.500, 91.000], ["M9", 116.500, 77.000], ["M9", 116.500, 79.000], ["M9", 116.500, 81.000], ["M9", 116.500, 83.000], ["M9", 116.500, 85.000], ["M9", 116.500, 87.000], ["M9", 116.500, 89.000], ["M9", 116.500, 91.000], ["M9", 110.500, 77.000], ["M9", 110.500, 79.000], ["M9", 110.500, 81.000], ["M9", 110.500, 83.000], ["M9", 110.500, 85.000], ["M9", 110.500, 87.000], ["M9", 110.500, 89.000], ["M9", 110.500, 91.000], ["M9", 176.500, 77.000], ["M9", 176.500, 79.000], ["M9", 176.500, 81.000], ["M9", 176.500, 83.000], ["M9", 176.500, 85.000], ["M9", 176.500, 87.000], ["M9", 176.500, 89.000], ["M9", 176.500, 91.000], ["M9", 170.500, 77.000], ["M9", 170.500, 79.000], ["M9", 170.500, 81.000], ["M9", 170.500, 83.000], ["M9", 170.500, 85.000], ["M9", 170.500, 87.000], ["M9", 170.500, 89.000], ["M9", 170.500, 91.000], ["M9", 236.500, 77.000], ["M9", 236.500, 79.000], ["M9", 236.500, 81.000], ["M9", 236.500, 83.000], ["M9", 236.500, 85.000], ["M9", 236.500, 87.000], ["M9", 236.500, 89.000], ["M9", 236.500, 91.000], ["M9", 230.500, 77.000], ["M9", 230.500, 79.000], ["M9", 230.500, 81.000], ["M9", 230.500, 83.000], ["M9", 230.500, 85.000], ["M9", 230.500, 87.000], ["M9", 230.500, 89.000], ["M9", 230.500, 91.000], ["M9", 224.500, 77.000], ["M9", 224.500, 79.000], ["M9", 224.500, 81.000], ["M9", 224.500, 83.000], ["M9", 224.500, 85.000], ["M9", 224.500, 87.000], ["M9", 224.500, 89.000], ["M9", 224.500, 91.000], ["M9", 290.500, 77.000], ["M9", 290.500, 79.000], ["M9", 290.500, 81.000], ["M9", 290.500, 83.000], ["M9", 290.500, 85.000], ["M9", 290.500, 87.000], ["M9", 290.500, 89.000], ["M9", 290.500, 91.000], ["M9", 284.500, 77.000], ["M9", 284.500, 79.000], ["M9", 284.500, 81.000], ["M9", 284.500, 83.000], ["M9", 284.500, 85.000], ["M9", 284.500, 87.000], ["M9", 284.500, 89.000], ["M9", 284.500, 91.000], ["M9", 350.500, 77.000], ["M9", 350.500, 79.000], ["M9", 350.500, 81.000], ["M9", 350.500, 83.000], ["M9", 350.500, 85.000], ["M9", 350.500, 87.000], ["M9", 350.500, 89.000], ["M9", 350.500, 91.000], ["M9", 344.500, 77.000], ["M9", 344.500, 79.000], ["M9", 344.500, 81.000], ["M9", 344.500, 83.000], ["M9", 344.500, 85.000], ["M9", 344.500, 87.000], ["M9", 344.500, 89.000], ["M9", 344.500, 91.000], ["M9", 338.500, 77.000], ["M9", 338.500, 79.000], ["M9", 338.500, 81.000], ["M9", 338.500, 83.000], ["M9", 338.500, 85.000], ["M9", 338.500, 87.000], ["M9", 338.500, 89.000], ["M9", 338.500, 91.000], ["M9", 410.500, 77.000], ["M9", 410.500, 79.000], ["M9", 410.500, 81.000], ["M9", 410.500, 83.000], ["M9", 410.500, 85.000], ["M9", 410.500, 87.000], ["M9", 410.500, 89.000], ["M9", 410.500, 91.000], ["M9", 404.500, 77.000], ["M9", 404.500, 79.000], ["M9", 404.500, 81.000], ["M9", 404.500, 83.000], ["M9", 404.500, 85.000], ["M9", 404.500, 87.000], ["M9", 404.500, 89.000], ["M9", 404.500, 91.000], ["M9", 398.500, 77.000], ["M9", 398.500, 79.000], ["M9", 398.500, 81.000], ["M9", 398.500, 83.000], ["M9", 398.500, 85.000], ["M9", 398.500, 87.000], ["M9", 398.500, 89.000], ["M9", 398.500, 91.000], ["M9", 464.500, 77.000], ["M9", 464.500, 79.000], ["M9", 464.500, 81.000], ["M9", 464.500, 83.000], ["M9", 464.500, 85.000], ["M9", 464.500, 87.000], ["M9", 464.500, 89.000], ["M9", 464.500, 91.000], ["M9", 458.500, 77.000], ["M9", 458.500, 79.000], ["M9", 458.500, 81.000], ["M9", 458.500, 83.000], ["M9", 458.500, 85.000], ["M9", 458.500, 87.000], ["M9", 458.500, 89.000], ["M9", 458.500, 91.000], ["M9", 524.500, 77.000], ["M9", 524.500, 79.000], ["M9", 524.500, 81.000], ["M9", 524.500, 83.000], ["M9", 524.500, 85.000], ["M9", 524.500, 87.000], ["M9", 524.500, 89.000], ["M9", 524.500, 91.000], ["M9", 518.500, 77.000], ["M9", 518.500, 79.000], ["M9", 518.500, 81.000], ["M9", 518.500, 83.000], ["M9", 518.500, 85.000], ["M9", 518.500, 87.000], ["M9", 518.500, 89.000], ["M9", 518.500, 91.000], ["M9", 512.500, 77.000], ["M9", 512.500, 79.000], ["M9", 512.500, 81.000], ["M9", 512.500, 83.000], ["M9", 512.500, 85.000], ["M9", 512.500, 87.000], ["M9", 512.500, 89.000], ["M9", 512.500, 91.000], ["M9", 62.500, 125.000], ["M9", 62.500, 127.000], ["M9", 62.500, 129.000], ["M9", 62.500, 131.000], ["M9", 62.500, 133.000], ["M9", 62.500, 135.000], ["M9", 62.500, 137.000], ["M9", 62.500, 139.000], ["M9", 56.500, 125.000], ["M9", 56.500, 127.000], ["M9", 56.500, 129.000], ["M9", 56.500, 131.000], ["M9", 56.500, 133.000], ["M9", 56.500, 135.000], ["M9", 56.500, 137.000], ["M9", 56.500, 139.000], ["M9", 50.500, 125.000], ["M9", 50.500, 127.000], ["M9", 50.500, 129.000], ["M9", 50.500, 131.000], ["M9", 50.500, 133.000], ["M9", 50.500, 135.000], ["M9", 50.500, 137.000], ["M9", 50.500, 139.000], ["M9", 122.500, 125.000], ["M9", 122.500, 127.000], ["M9", 122.500, 129.000], ["M9", 122.500, 131.000], ["M9", 122.500, 133.000], ["M9", 122.500, 135.000], ["M9", 122.500, 137.000], ["M9", 122.500, 139.000], ["M9", 116.500, 125.000], ["M9", 116.500, 127.000], ["M9", 116.500, 129.000], ["M9", 116.500, 131.000], ["M9", 116.500, 133.000], ["M9", 116.500, 135.000], ["M9", 116.500, 137.000], ["M9", 116.500, 139.000], ["M9", 110.500, 125.000], ["M9", 110.500, 127.000], ["M9", 110.500, 129.000], ["M9", 110.500, 131.000], ["M9", 110.500, 133.000], ["M9", 110.500, 135.000], ["M9", 110.500, 137.000], ["M9", 110.500, 139.000], ["M9", 176.500, 125.000], ["M9", 176.500, 127.000], ["M9", 176.500, 129.000], ["M9", 176.500, 131.000], ["M9", 176.500, 133.000], ["M9", 176.500, 135.000], ["M9", 176.500, 137.000], ["M9", 176.500, 139.000], ["M9", 170.500, 125.000], ["M9", 170.500, 127.000], ["M9", 170.500, 129.000], ["M9", 170.500, 131.000], ["M9", 170.500, 133.000], ["M9", 170.500, 135.000], ["M9", 170.500, 137.000], ["M9", 170.500, 139.000], ["M9", 236.500, 125.000], ["M9", 236.500, 127.000], ["M9", 236.500, 129.000], ["M9", 236.500, 131.000], ["M9", 236.500, 133.000], ["M9", 236.500, 135.000], ["M9", 236.500, 137.000], ["M9", 236.500, 139.000], ["M9", 230.500, 125.000], ["M9", 230.500, 127.000], ["M9", 230.500, 129.000], ["M9", 230.500, 131.000], ["M9", 230.500, 133.000], ["M9", 230.500, 135.000], ["M9", 230.500, 137.000], ["M9", 230.500, 139.000], ["M9", 224.500, 125.000], ["M9", 224.500, 127.000], ["M9", 224.500, 129.000], ["M9", 224.500, 131.000], ["M9", 224.500, 133.000], ["M9", 224.500, 135.000], ["M9", 224.500, 137.000], ["M9", 224.500, 139.000], ["M9", 290.500, 125.000], ["M9", 290.500, 127.000], ["M9", 290.500, 129.000], ["M9", 290.500, 131.000], ["M9", 290.500, 133.000], ["M9", 290.500, 135.000], ["M9", 290.500, 137.000], ["M9", 290.500, 139.000], ["M9", 284.500, 125.000], ["M9", 284.500, 127.000], ["M9", 284.500, 129.000], ["M9", 284.500, 131.000], ["M9", 284.500, 133.000], ["M9", 284.500, 135.000], ["M9", 284.500, 137.000], ["M9", 284.500, 139.000], ["M9", 350.500, 125.000], ["M9", 350.500, 127.000], ["M9", 350.500, 129.000], ["M9", 350.500, 131.000], ["M9", 350.500, 133.000], ["M9", 350.500, 135.000], ["M9", 350.500, 137.000], ["M9", 350.500, 139.000], ["M9", 344.500, 125.000], ["M9", 344.500, 127.000], ["M9", 344.500, 129.000], ["M9", 344.500, 131.000], ["M9", 344.500, 133.000], ["M9", 344.500, 135.000], ["M9", 344.500, 137.000], ["M9", 344.500, 139.000], ["M9", 338.500, 125.000], ["M9", 338.500, 127.000], ["M9", 338.500, 129.000], ["M9", 338.500, 131.000], ["M9", 338.500, 133.000], ["M9", 338.500, 135.000], ["M9", 338.500, 137.000], ["M9", 338.500, 139.000], ["M9", 410.500, 125.000], ["M9", 410.500, 127.000], ["M9", 410.500, 129.000], ["M9", 410.500, 131.000], ["M9", 410.500, 133.000], ["M9", 410.500, 135.000], ["M9", 410.500, 137.000], ["M9", 410.500, 139.000], ["M9", 404.500, 125.000], ["M9", 404.500, 127.000], ["M9", 404.500, 129.000], ["M9", 404.500, 131.000], ["M9", 404.500, 133.000], ["M9", 404.500, 135.000], ["M9", 404.500, 137.000], ["M9", 404.500, 139.000], ["M9", 398.500, 125.000], ["M9", 398.500, 127.000], ["M9", 398.500, 129.000], ["M9", 398.500, 131.000], ["M9", 398.500, 133.000], ["M9", 398.500, 135.000], ["M9", 398.500, 137.000], ["M9", 398.500, 139.000], ["M9", 464.500, 125.000], ["M9", 464.500, 127.000], ["M9", 464.500, 129.000], ["M9", 464.500, 131.000], ["M9", 464.500, 133.000], ["M9", 464.500, 135.000], ["M9", 464.500, 137.000], ["M9", 464.500, 139.000], ["M9", 458.500, 125.000], ["M9", 458.500, 127.000], ["M9", 458.500, 129.000], ["M9", 458.500, 131.000], ["M9", 458.500, 133.000], ["M9", 458.500, 135.000], ["M9", 458.500, 137.000], ["M9", 458.500, 139.000], ["M9", 524.500, 125.000], ["M9", 524.500, 127.000], ["M9", 524.500, 129.000], ["M9", 524.500, 131.000], ["M9", 524.500, 133.000], ["M9", 524.500, 135.000], ["M9", 524.500, 137.000], ["M9", 524.500, 139.000], ["M9", 518.500, 125.000], ["M9", 518.500, 127.000], ["M9", 518.500, 129.000], ["M9", 518.500, 131.000], ["M9", 518.500, 133.000], ["M9", 518.500, 135.000], ["M9", 518.500, 137.000], ["M9", 518.500, 139.000], ["M9", 512.500, 125.000], ["M9", 512.500, 127.000], ["M9", 512.500, 129.000], ["M9", 512.500, 131.000], ["M9", 512.500, 133.000], ["M9", 512.500, 135.000], ["M9", 512.500, 137.000], ["M9", 512.500, 139.000]]
 
 [[allow]]
 what = "unread_input"

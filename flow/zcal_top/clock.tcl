@@ -22,14 +22,23 @@ set trunk_repeat 100.0
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set branch_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+# The latest leaf of clk may end this far after the partitions' registers, and the other leaves are
+# padded into a window this wide below it, in ps at SS on placement estimates
+set late_allowance 20.0
+set balance_window 25.0
+set balance_rounds 8
 
-# Repair
+# Repair. Hold is repaired with 20 ps to spare, since the route stage's global-route estimates were
+# up to 20 ps kinder at FF than extraction. Slew and capacitance get a margin in percent after the trunk.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 20
+set slew_margin 20
 
 # Routing
 set route_layers M2-M7
 set layer_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 set droute_iterations 64
-set route_gate -30
+# Detailed routing starts at a setup WNS of -50 ps or better on global-route parasitics: the ECO stage's
+# flavour swaps recovered 46 ps on the routed top (top-eco-1)
+set route_gate -50

@@ -28,14 +28,17 @@ set pin_depth 0.3
 set reserved_layers {M6 M7}
 set tap_distance 25
 
-# Power grid
+# Power grid. M8 and M9 carry the partitions' current across the die as VDD and VSS straps of
+# 1.92 um, 1.08 um apart (the deck's widest wire is 2 um, and wires over 1 um long keep 1 um apart).
+# M6 and M7 straps stand on the free tracks of every second span between reserved tracks: the top's
+# current reaches each partition's M6 pins from them.
 set strap_m5 {width 0.12 spacing 0.072 pitch 4.8 offset 1.2}
-set strap_group_pitch 1.28
+set strap_group_pitch 0.64
 set upper_straps {
-  M8 {width 0.8 spacing 0.4 pitch 9.6 offset 2.0}
-  M9 {width 1.6 spacing 0.8 pitch 19.2 offset 4.0}
+  M8 {width 1.92 spacing 1.08 pitch 6.0 offset 2.0}
+  M9 {width 1.92 spacing 1.08 pitch 6.0 offset 4.0}
 }
-set via_cut_pitch {M5 0.1 M6 0.1 M7 0.1 M8 0.12}
+set via_cut_pitch {M5 0.1 M6 0.1 M7 0.2 M8 0.24}
 set grid_pin_layer M9
 
 # Placement

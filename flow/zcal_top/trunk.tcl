@@ -125,18 +125,25 @@ estimate_parasitics -placement
 foreach pin [concat [get_pins clock_*/Y] [get_pins u_dac*/clk]] {
   puts [format "trunk: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
-set register_pins {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "zcal_dac"} { lappend register_pins $pin }
-}
+
+# Split the register trees' leaves that are too wide or too far-reaching
+source flow/$design/balance.tcl
+
+# Lengthen the chain while the latest leaf stays within the allowance after the partitions' registers.
+# The earlier leaves are padded up to it afterwards, so that the top's registers end in a window
+# around the partitions'.
 set partition_pins [get_pins u_dac*/clk]
 set chain 0
+set step 30.0
+set previous ""
 while 1 {
   estimate_parasitics -placement
   set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
-  set own [mean_arrival $register_pins]
-  puts [format "trunk: registers at %.1f ps, partitions' registers at %.1f ps, %d delay buffers" $own $target $chain]
-  if {$own >= $target - 8.0 || $chain >= 24} break
+  set latest [tcl::mathfunc::max {*}[lmap leaf [leaf_arrivals clk] {lindex $leaf 1}]]
+  if {$previous ne ""} { set step [expr {$latest - $previous}] }
+  set previous $latest
+  puts [format "trunk: latest leaf at %.1f ps, partitions' registers at %.1f ps, %d delay buffers" $latest $target $chain]
+  if {$latest + $step > $target + $late_allowance || $chain >= 24} break
   incr chain
   set net [[lindex $register_loads 0] getNet]
   foreach iterm $register_loads {
@@ -147,6 +154,13 @@ while 1 {
     $iterm connect $delayed
   }
 }
+pad_early_leaves $balance_window $balance_rounds $delay_buffer
+
+# Repair slew and capacitance with a margin. The long nets from the south strip into the partitions'
+# inputs came out up to a third slower after extraction than on the route stage's estimates, where the
+# flow repairs them again without one.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
 # Legalize the trunk and the register tree here, with room for buffers that the tree builder put far
 # from any free row
