@@ -2,8 +2,13 @@
 # Sign-off of both levels and the project's own checks
 
 # Runs after make has built both levels to GDS. Each step's log goes to build/signoff_all/.
+# With RECORD=1 the sign-off runs write their figures to runs/signoff.csv.
 set -uo pipefail
 threads="${THREADS:-4}"
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
@@ -48,7 +53,7 @@ step_fails() {
 
 # Sign-off command, partition first, since the top reads its views
 for level in zcal_dac zcal_top; do
-  step "signoff_$level" signoff run "signoff/$level.toml" -j "$threads"
+  step "signoff_$level" signoff run "signoff/$level.toml" -j "$threads" ${record[@]+"${record[@]}"}
 done
 
 # Floorplan, utilization, channels, pin sides and SLVT share of the final layouts
