@@ -66,6 +66,31 @@ puts "eco: [swap_flavours $paths {^(BUF[A-Za-z0-9]*_ASAP7_75t)_(L|SL)$} {\1_R}] 
 foreach port $test_controls {
   set_case_analysis 0 [get_ports $port]
 }
+
+# Give the drivers of nets over their slew limit at SS the fastest flavour. The long nets from the south
+# strip into the partitions' inputs came out of routing up to 45 ps over the limit, and SLVT brought
+# them 60 to 120 ps under it on top-final-4's extraction.
+with_output_to_variable slews { report_check_types -max_slew -violators -corner SS }
+set drivers {}
+foreach line [split $slews \n] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "eco: the slew report names $name, which matches no pin"
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  lappend drivers [get_cells -of_objects $pin]
+}
+set swapped 0
+foreach cell [lsort -unique $drivers] {
+  if {[regsub {^(.*_ASAP7_75t)_(L|R)$} [get_property $cell ref_name] {\1_SL} faster]} {
+    replace_cell $cell $faster
+    incr swapped
+  }
+}
+puts "eco: $swapped drivers of [llength $drivers] slew misses at SS given SLVT"
 report_stage eco_repaired
 report_corners $out/reports eco_repaired
 
