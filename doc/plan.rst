@@ -569,6 +569,18 @@ no wide width fits. M6 and M7 straps are therefore groups of minimum-width
 wires on the four free tracks of each period. Lateral current goes on M5 in a
 partition and on M8 in the top, and the IR estimate uses these widths.
 
+In the top, one VDD and one VSS wire stand in every second period on M6 and
+M7 (0.64 um apart for each net). M8 and M9 carry VDD and VSS straps of
+1.92 um at a pitch of 6 um for each pair, 1.08 um apart: the deck's widest
+wire is 2 um, and wires longer than 1 um keep 1 um apart. Going by the
+current map of the sign-off IR check, the top's analysis feeds each
+partition's current into the middle of each of its M6 pin straps, so the
+drop at a partition follows the distance from there to the nearest M7 wire
+of the net as well as the M8 and M9 straps. With M8 and
+M9 straps of 0.8 and 1.6 um at 9.6 and 19.2 um and M7 wires in every fourth
+period, the top dropped 5.06% on VDD and 6.25% on VSS (top-eco-1); with
+the grid above, 1.35% and 1.41% (top-final-5).
+
 Manufacturability rules
 -----------------------
 

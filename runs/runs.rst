@@ -219,6 +219,30 @@ count are not measured before routing.
      - 46,636
      - 75,613
      - `Top back end <zcal_top_backend.rst>`_
+   * - top-final-4
+     - ``zcal_top``
+     - final layout after the flavour-swap ECO, on the wide M8 and M9 grid
+       and the balanced clock tree
+     - +23.1 (extracted)
+     - 0
+     - +2.9 (FF, extracted)
+     - 0
+     - 0
+     - 50,381
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
+   * - top-final-5
+     - ``zcal_top``
+     - top-final-4 with the ECO stage run again, now also giving the drivers
+       of slew misses SLVT
+     - +23.1 (extracted)
+     - 0
+     - +2.9 (FF, extracted)
+     - 0
+     - 0
+     - 50,381
+     - 75,613
+     - `Top back end <zcal_top_backend.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

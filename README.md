@@ -6,7 +6,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Final zcal_top](runs/images/zcal_top_final.png)
 
-The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in top-eco-1's pass). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-eco-1: routed with no router violation, setup closed by a flavour-swap ECO), and its sign-off run fails on hold at FF and TT (-11.4 ps on two scan inputs), clock port skew and pclk slew, five signal slews and two clock fanouts, and static IR drop (5.06% on VDD and 6.25% on VSS against 2%). Open items stand in `signoff/pending`, each with its figure.
+The partition `zcal_dac` is **signed off**: `signoff run signoff/zcal_dac.toml` gives SIGNOFF PASS on its final layout (run dac-final-4, rebuilt unchanged from an empty `build/` in the first pass, and judged again by `make signoff` in the second). The top `zcal_top` is **not signed off**. It is built to GDS on that partition (run top-final-5: a power grid of 1.92 um M8 and M9 straps, a clock tree balanced leaf by leaf, routed with no router violation, and a flavour-swap ECO for setup and slew). Its sign-off run (`signoff run signoff/zcal_top.toml`, 27 checks passed) ended SIGNOFF FAIL on two items: mutants stay open (25 of 30 caught against a bar of 26, the five survivors changing no port of the top), and `electrical` failed only because its pending row for eight slews was still listed after the ECO had fixed them; that row is removed, and `electrical` passed alone afterwards (`signoff run --only electrical`, 19 of 19 items). The project's own flat timing misses hold by 6.4 ps at FF across the boundary of `u_dac3`, and its rule check counts clock segments below the trunk layers at both levels. Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
@@ -14,21 +14,21 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +28.4 ps, `zcal_top` +13.8 ps (flat design +13.8 ps) | sign-off, dac-final-4 and top-eco-1; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +2.2 ps. `zcal_top` -11.4 ps at FF, -3.4 ps at TT (open). Flat design -11.4 ps, and -0.2 ps inside `u_dac0` (open) | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +28.4 ps, `zcal_top` +23.1 ps (flat design +23.1 ps) | sign-off, dac-final-4 and top-final-5; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +2.2 ps, `zcal_top` +2.9 ps at FF and +11.2 ps at TT. Flat design -6.4 ps at FF and -3.3 ps at SS from `u_dac3` into the top (open); +0.5 ps inside the partitions | sign-off; `scripts/flat_timing.sh`, top-final-5 |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7%, `zcal_top` 98.7% and 97.4% | sign-off |
 | mutants caught | 85%, 70% in control logic | `zcal_dac` 96.7% and 90%, `zcal_top` 83.3% and 80% (open) | sign-off |
-| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`); 136,318 cells placed in all levels | sign-off, top-eco-1 |
-| SLVT share per level | at most 32% | 13.9% (`zcal_dac`), 10.4% (`zcal_top`) | `scripts/check_floorplan.tcl` |
+| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`); 136,318 cells in all levels | sign-off, top-final-5 |
+| SLVT share per level | at most 32% | 13.9% (`zcal_dac`), 9.3% (`zcal_top`, top-final-4; top-final-5 has eight more) | `scripts/check_floorplan.tcl` |
 | partition utilization | starts at 54% | 54.1% at the floorplan, 57.8% with padding in the final layout | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay, any flop of the flat design | at most 600 ps | 600.4 ps at SS at the store clocks (open); partitions' registers 489 to 568 ps | `scripts/check_clock.tcl` (flat), top-eco-1 |
-| skew across all flops of the flat design | at most 100 ps | 169.8 ps at SS, 144.2 ps at FF (open); `zcal_dac` alone 34.9 ps | `scripts/check_clock.tcl` (flat), top-eco-1 |
-| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%. `zcal_top` 5.06% VDD, 6.25% VSS (open) | sign-off |
-| manufacturability rule check | zero counts | wires on reserved tracks 0 and missing padding 0 at both levels. Clock segments below the trunk layers: 86 in `zcal_dac`, 1,310 in `zcal_top` (open) | `scripts/check_rules.py` |
-| DRC and LVS | kit decks | clean at both levels (the top's DRC on sampled windows) | sign-off |
+| insertion delay, any flop of the flat design | at most 600 ps | 569.5 ps at SS; partitions' registers 494 to 568 ps, the top's 490 to 570 ps | `scripts/check_clock.tcl` (flat), top-final-5 |
+| skew across all flops of the flat design | at most 100 ps | 79.1 ps at SS, 82.5 ps at FF; `zcal_dac` alone 34.9 ps | `scripts/check_clock.tcl` (flat), top-final-5 |
+| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%, `zcal_top` 1.35% VDD, 1.41% VSS | sign-off, top-final-5 |
+| manufacturability rule check | zero counts | wires on reserved tracks 0 and missing padding 0 at both levels. Clock segments below the trunk layers: 86 in `zcal_dac`, 1,246 in `zcal_top` (open) | `scripts/check_rules.py`, top-final-4 |
+| DRC and LVS | kit decks | clean at both levels (the top's DRC on sampled windows, top-final-5) | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan and rule checks, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants,coverage` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`.
 
-The whole build and sign-off takes about four and a half hours, going by the stage times of this pass (the partition to its views in 35 minutes on 6 threads, the top's detailed routing in 75 minutes on 10 threads, each level's sign-off run 45 to 60 minutes). Routing repeats exactly only at the same thread count: the recorded partition runs used `THREADS=6` and the top's `THREADS=10`, so build the partition first. `make signoff` itself has not yet been run as one command.
+The whole build and sign-off takes about four hours, going by the stage times of the last passes: the partition to its views in 35 minutes on 6 threads; the top on 10 threads in 5 minutes of placement, 10 of clock tree, 77 of routing (most of it detailed routing) and 5 for the ECO, final layout and GDS; then `make signoff` in about 90 minutes on 10 threads (the partition's sign-off run 12 minutes, the top's 36, the own checks the rest, of which the top's scan shift takes 20). Routing repeats exactly only at the same thread count: the recorded partition runs used `THREADS=6` and the top's `THREADS=10`, so build the partition first. `make signoff THREADS=10 RECORD=1` ran as one command on top-final-4 with both levels already built; it has not been run from a clean checkout.
 
     make dac-final dac-views THREADS=6
     make signoff THREADS=10
@@ -62,7 +62,7 @@ It builds both levels from the RTL to GDS, runs `signoff run` on `signoff/zcal_d
     make dac-synth dac-floorplan dac-place dac-scan dac-cts dac-route dac-final dac-views dac-final-png
     make top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-final-png
 
-`top-eco` swaps cell flavours on the routed top to close setup (`flow/zcal_top/eco.tcl`), and the top's final layout is built from its result.
+`top-eco` swaps cell flavours on the routed top to close setup and slew (`flow/zcal_top/eco.tcl`), and the top's final layout is built from its result. With `RECORD=1`, `make signoff` also writes the sign-off figures to `runs/signoff.csv`.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds the figures that later runs are compared with.
 
@@ -78,7 +78,7 @@ The RTL is frozen at commit aad5867 ("Answer an access in flight at a short core
 | `tb/` | the self-checking testbench of `zcal_top` (twelve runs) and the partition-level testbench of `zcal_dac` (seven runs, listed as its extra bench) |
 | `model/` | the bit-accurate Python model, its tests and the generator of `tests/cases/` |
 | `tests/` | case files, the benches of the own checks and bad inputs for them |
-| `flow/` | the Tcl flow library, per-level setup, floorplan, clock and trunk scripts, and the SDC of each mode |
+| `flow/` | the Tcl flow library, per-level setup, floorplan, clock, trunk, clock-balancing and ECO scripts, and the SDC of each mode |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | own checks, CI and sign-off steps, bump points and the layout picture |
 | `doc/` | the specification, the interface specification, integration notes and the design review |
