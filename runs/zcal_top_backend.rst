@@ -466,9 +466,10 @@ top-final-5 only in the flavour of eight drivers.
 The flat hold miss runs from ``u_dac3/rsp_data[13]_reg`` into
 ``u_pipe3.rsp_data[0][13]_reg``. The top's own sign-off passes the same
 path with +7.4 ps at FF: its timing view of the partition gives clk to
-``rsp_data[13]`` as 189.1 ps, the flat netlist 175.3 ps, with the same
-89 ps slew at the partition's clock pin. The capturing leaf also sits
-behind a delay buffer whose output wire takes 74 ps (``clock_pad_224``).
+``rsp_data[13]`` as 189.1 ps, the flat netlist 175.3 ps (the top times
+the view with 89 ps of slew at ``u_dac3/clk``). The capturing leaf's delay
+buffer (``clock_pad_224``) sits 109 um from the tree buffer that drives it,
+and that wire and the buffer take 74 ps at FF.
 The path has no top cell whose flavour could change, so it needs a delay
 buffer and routing.
 
