@@ -153,7 +153,8 @@ $(BUILD)/$(1)/4_trunk.hash: $(BUILD)/$(1)/4_cts.odb flow/lib/trunk_route.py scri
 
 $(BUILD)/$(1)/4_trunk.odb: $(BUILD)/$(1)/4_trunk.hash
 	$$(call run_stage,$(1),4_trunk,DESIGN=$(1) IN=$(BUILD)/$(1)/4_cts.odb OUT=$$@ \
-	  REPORT=$(BUILD)/$(1)/reports/trunk.txt openroad -python -exit flow/lib/trunk_route.py)
+	  REPORT=$(BUILD)/$(1)/reports/trunk.txt TRUNK_THREADS=$(if $(filter zcal_dac,$(1)),$(DAC_THREADS),$(TOP_THREADS)) \
+	  openroad -python -exit flow/lib/trunk_route.py)
 
 $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/4_trunk.odb $(call BACK_SCRIPTS,$(1)) flow/lib/route.tcl $(2) FORCE
 	$$(call stamp)

@@ -544,6 +544,13 @@ signal routing:
   free drop, for example one that sits between a strap pair, is moved a few
   sites along its row (or to a neighbouring row) to the nearest gap that
   frees them, or trades places with a nearby cell of the same master.
+* A drop meets its pin inside a global routing cell (0.57 um square at both
+  levels) that holds one of the pin's access points, as the detailed router
+  computes them. The router's workers are whole routing cells, and a worker
+  that holds a drop's touch on a pin but none of that pin's access points
+  stops the router (DRT-1231). The script computes pin access before the
+  drawing and again after it, and fails if a drawn drop breaks this, and
+  the route stage fails if its global router lays cells of another size.
 * Each net has one bus on the lower trunk layer (M5 in a partition, M6 in
   the top) and one riser on the upper trunk layer (M6 in a partition, M7 in
   the top) from each drop, reached by a short jog along the bus layer.
@@ -552,8 +559,10 @@ signal routing:
   each end where the drops and vias crowd. A supply strap may be the
   neighbour, since it shields the trunk as well as an empty track.
 * A net that finds no bus track that serves every pin is tried with its bus
-  on the upper layer and straight risers on the lower, and then both ways
-  again without blocking the neighbouring tracks. A net that no pattern
+  on the upper layer and straight risers on the lower, then as an L of two
+  buses joined by a via (one on each trunk layer, each pin joining the one
+  it reaches), and then all three ways again without blocking the
+  neighbouring tracks. A net that no pattern
   serves stays in the list, is left to the router, and is counted by the
   rule check.
 

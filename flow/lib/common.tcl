@@ -280,3 +280,23 @@ proc pad_fixed_neighbours {} {
   }
   puts "route: [llength $crowded] cells beside fixed padded cells given padding"
 }
+
+# The trunk stage put each pin drop in a routing cell that holds one of the pin's access points, for the
+# cell edge that it stored. A global router grid of another edge would let the detailed router stop on a
+# pin whose drop lies in a worker without its access points (DRT-1231).
+proc check_trunk_gcell {} {
+  set block [ord::get_db_block]
+  set property [odb::dbIntProperty_find $block zcal_trunk_gcell]
+  if {$property eq "NULL" || $property eq ""} {
+    error "route: the trunk stage stored no routing cell edge"
+  }
+  set xs [[$block getGCellGrid] getGridX]
+  set ys [[$block getGCellGrid] getGridY]
+  set edge [$property getValue]
+  foreach grid [list $xs $ys] {
+    if {[lindex $grid 1] - [lindex $grid 0] != $edge || [lindex $grid 0] != 0} {
+      error "route: global routing cells of [expr {[lindex $grid 1] - [lindex $grid 0]}] dbu, the trunk was drawn for $edge"
+    }
+  }
+  puts "route: global routing cells of $edge dbu, as the trunk was drawn for"
+}

@@ -22,6 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $out/reports/route_congestion.rpt -verbose
+check_trunk_gcell
 estimate_parasitics -global_routing
 report_stage route_global
 

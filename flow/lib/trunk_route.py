@@ -1,7 +1,9 @@
 # Clock trunk classification and pre-route
 
+import math
 import os
 import sys
+import time
 from collections import defaultdict
 
 import odb
@@ -14,9 +16,16 @@ LEVEL = os.environ["DESIGN"]
 SOURCE = os.environ["IN"]
 TARGET = os.environ["OUT"]
 REPORT = os.environ["REPORT"]
+THREADS = int(os.environ["TRUNK_THREADS"])
 
 # Trunk layers: the bus of each net runs on the lower one, its risers on the upper one
 TRUNK = {"zcal_dac": ("M5", "M6"), "zcal_top": ("M6", "M7")}[LEVEL]
+# The signal layers of the level's routing, for pin access as the detailed router computes it
+ROUTE_LAYERS = {"zcal_dac": "M2-M6", "zcal_top": "M2-M7"}[LEVEL]
+# The global router's cell edge in dbu at both levels. The detailed router's workers are whole cells, and a
+# worker that holds a drop's touch on a pin but none of that pin's access points stops the router
+# (DRT-1231). So each drop touches its pin inside a cell that holds one of the pin's access points.
+GCELL = 570
 ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 VIAS = {("M1", "M2"): "VIA12", ("M2", "M3"): "VIA23", ("M3", "M4"): "VIA34", ("M4", "M5"): "VIA45",
         ("M5", "M6"): "VIA56", ("M6", "M7"): "VIA67"}
@@ -92,6 +101,53 @@ def main():
         tracks[name] = sorted(grid.getGridY() if horizontal[name] else grid.getGridX())
     pitch = {name: tracks[name][1] - tracks[name][0] for name in ORDER[1:]}
     half = {name: layers[name].getWidth() // 2 for name in ORDER}
+
+    # Pin access as the detailed router will compute it. Its access points belong to a class of
+    # instances (master, orientation, offset to the tracks), so a cell that moves takes the points of
+    # the class it lands in; the offset is kept modulo the least common multiple of the track pitches.
+    design.evalTclString(f"set_thread_count {THREADS}")
+    design.evalTclString(f"set_routing_layers -signal {ROUTE_LAYERS}")
+    period = {True: 1, False: 1}
+    for name in ORDER[1:]:
+        period[horizontal[name]] = math.lcm(period[horizontal[name]], pitch[name])
+
+    def class_key(inst):
+        x, y = inst.getLocation()
+        return (inst.getMaster().getName(), inst.getOrient(), x % period[False], y % period[True])
+
+    def access_table():
+        """Preferred access points by class, and by master, orientation and row offset for a cell that
+        moves into a class that no instance stands in yet: its points then come from a class that
+        differs only in the offset along the rows, a fraction of a track."""
+        design.evalTclString("pin_access")
+        table = defaultdict(lambda: defaultdict(set))
+        for inst in block.getInsts():
+            key = class_key(inst)
+            for iterm in inst.getITerms():
+                for point in iterm.getPrefAccessPoints():
+                    x, y = point.getPoint()
+                    entry = (x, y, point.getLayer().getName())
+                    table[key][iterm.getMTerm().getName()].add(entry)
+                    table[(key[0], key[1], None, key[3])][iterm.getMTerm().getName()].add(entry)
+        return table
+
+    access = access_table()
+
+    def access_points(term):
+        """The term's access points in block coordinates, or None where its class has none known."""
+        if not isinstance(term, odb.dbITerm):
+            return None
+        inst = term.getInst()
+        key = class_key(inst)
+        points = access.get(key, {}).get(term.getMTerm().getName()) \
+            or access.get((key[0], key[1], None, key[3]), {}).get(term.getMTerm().getName())
+        if not points:
+            return None
+        x0, y0 = inst.getLocation()
+        return [(x0 + x, y0 + y, layer) for x, y, layer in points]
+
+    def cell_of(point):
+        return (point[0] // GCELL, point[1] // GCELL)
 
     # Classify the trunk once, on the built tree
     found = clock_reach.classify(block)
@@ -216,6 +272,12 @@ def main():
     # Centres of the vias between the trunk layers, the supply's and the trunk's own. The cut spacing
     # table wants about 0.1 um between cuts that are not one and the same.
     cut_centres = defaultdict(list)
+
+    def cut_keys(upper, x, y, reach):
+        for bx in range((x - reach) // BIN, (x + reach) // BIN + 1):
+            for by in range((y - reach) // BIN, (y + reach) // BIN + 1):
+                yield (upper, bx, by)
+
     for net in block.getNets():
         for swire in net.getSWires():
             for box in swire.getWires():
@@ -223,20 +285,24 @@ def main():
                     continue
                 via = box.getTechVia() or box.getBlockVia()
                 if via is not None and via.getTopLayer() is not None:
-                    cut_centres[via.getTopLayer().getName()].append(
-                        ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2, box))
+                    centre = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+                    entry = (*centre, (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                    reach = max(box.xMax() - box.xMin(), box.yMax() - box.yMin()) // 2
+                    for key in set(cut_keys(via.getTopLayer().getName(), *centre, reach)):
+                        cut_centres[key].append(entry)
 
     def add_cut(upper, point):
-        cut_centres[upper].append((point[0], point[1], None))
+        cut_centres[(upper, point[0] // BIN, point[1] // BIN)].append((point[0], point[1], None))
 
     def cut_free(upper, point, owner):
-        for x, y, box in cut_centres.get(upper, ()):
-            if box is not None:
-                if box.xMin() - CUT_ROOM < point[0] < box.xMax() + CUT_ROOM \
-                        and box.yMin() - CUT_ROOM < point[1] < box.yMax() + CUT_ROOM:
+        for key in set(cut_keys(upper, *point, CUT_ROOM)):
+            for x, y, box in cut_centres.get(key, ()):
+                if box is not None:
+                    if box[0] - CUT_ROOM < point[0] < box[2] + CUT_ROOM \
+                            and box[1] - CUT_ROOM < point[1] < box[3] + CUT_ROOM:
+                        return False
+                elif (x, y) != point and abs(x - point[0]) < CUT_ROOM and abs(y - point[1]) < CUT_ROOM:
                     return False
-            elif (x, y) != point and abs(x - point[0]) < CUT_ROOM and abs(y - point[1]) < CUT_ROOM:
-                return False
         return True
 
     def near_tracks(layer, value, reach):
@@ -266,8 +332,9 @@ def main():
         grow = max(length, y1 - y0)
         return ((x0 + x1) // 2 - half[layer], centre - grow // 2, (x0 + x1) // 2 + half[layer], centre + grow - grow // 2)
 
-    def drops(layer_shapes, top_layer):
-        """Candidate pin drops, shortest first: via points from the pin's layer up to top_layer."""
+    def drops(layer_shapes, top_layer, access_at=()):
+        """Candidate pin drops, shortest first: via points from the pin's layer up to top_layer. The
+        pin's access points inside a shape come first among equals."""
         results = []
         for pin_layer, rect in layer_shapes:
             if pin_layer not in ORDER:
@@ -298,6 +365,9 @@ def main():
                     for y in tracks[upper]:
                         if rect[1] - reach <= y <= rect[3] + reach:
                             points.append((x, y, max(0, rect[1] - y, y - rect[3])))
+            points = [(x, y, 0) for x, y, layer in access_at if layer == pin_layer
+                      and rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]
+                      and (x, y, 0) not in points] + points
             for x, y, outside in points:
                 extend(results, [(pin_layer, x, y)], start + 1, stop, outside)
         results.sort(key=lambda item: item[0])
@@ -402,10 +472,11 @@ def main():
         jog and via are part of the items, so that they are reserved with the drop."""
         result = []
         drawn = []
+        points = access_points(term)
         for layer, rect in term_shapes:
             if layer == bus_layer:
                 drawn.append(([], [], [], ((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2), None))
-        for chain in drops(term_shapes, bus_layer):
+        for chain in drops(term_shapes, bus_layer, points or ()):
             items, patches = drop_geometry(chain)
             pin_layer, x, y = chain[0]
             pin_piece = None
@@ -420,6 +491,10 @@ def main():
                 break
             _, top_x, top_y = chain[-1]
             drawn.append((chain, items, patches, (top_x, top_y), pin_piece))
+        if points is not None:
+            cells_with_access = {cell_of(point) for point in points}
+            drawn = [entry for entry in drawn if cell_of(touch_point(entry[0], entry[3], entry[4]))
+                     in cells_with_access]
         for chain, items, patches, top, pin_piece in drawn:
             if not free(items + patches, name):
                 continue
@@ -440,6 +515,14 @@ def main():
                     result.append((chain, items + jog, patches + extra, top, pin_piece, riser_u))
                     break
         return result
+
+    def touch_point(chain, top, pin_piece):
+        """Where a drop's wire meets its pin: the pin piece's end, the first via, or the top itself."""
+        if pin_piece is not None:
+            return pin_piece
+        if chain:
+            return chain[0][1:]
+        return top
 
     def top_via(plan):
         """The drop's last via onto the bus layer, as shapes on that layer."""
@@ -616,17 +699,16 @@ def main():
     by_master = defaultdict(list)
     for inst in block.getInsts():
         by_master[inst.getMaster().getName()].append(inst)
-    moved = 0
-    unplaced = []
-    for inst_name in sorted(cells):
+    def place_cell(inst_name):
+        """Reserve the drops of a cell's trunk pins where it stands, or move it to the nearest place that
+        frees them; False when no place does."""
         inst = block.findInst(inst_name)
         pins = cells[inst_name]
         if reserve([(iterm, name, pin_shapes(iterm)) for iterm, name in pins]):
-            continue
+            return True
         box = inst.getBBox()
         if not rows.get(box.yMin()) or inst.getMaster().isBlock():
-            unplaced.append(inst_name)
-            continue
+            return False
         padded = is_padded(inst.getMaster())
         width = box.xMax() - box.xMin()
         origin = inst.getLocation()
@@ -698,13 +780,21 @@ def main():
                 index_cell(other)
         inst.setPlacementStatus(status)
         if placed_at is None:
-            unplaced.append(inst_name)
-            continue
+            return False
         occupied[box.yMin()] = [item for item in occupied[box.yMin()] if item[2] != inst_name]
         occupied[placed_at[1]].append((placed_at[0], placed_at[0] + width, inst_name, padded))
-        moved += 1
         print(f"trunk_route: {inst_name} moved {(placed_at[0] - origin[0]) / units:+.3f} "
               f"{(placed_at[1] - origin[1]) / units:+.3f} um", flush=True)
+        return True
+
+    moved = 0
+    unplaced = []
+    for inst_name in sorted(cells):
+        origin = block.findInst(inst_name).getLocation()
+        if not place_cell(inst_name):
+            unplaced.append(inst_name)
+        elif block.findInst(inst_name).getLocation() != origin:
+            moved += 1
     print(f"trunk_route: {moved} trunk cells moved to free their pin drops", flush=True)
     for inst_name in unplaced:
         print(f"trunk_route: no gap frees the pins of {inst_name}", flush=True)
@@ -719,6 +809,53 @@ def main():
                                         and other[1] < rect[3] + 45 and other[3] > rect[1] - 45:
                                     hits.append((layer, owner, wire, other))
                     print(f"    {top[0]} blocked by {hits[:3]}", flush=True)
+
+    # Pin access again on the moved placement. A cell that moved into a class that the first run had no
+    # instance of gets its access points now, and a drop that misses its pin's access cells is chosen
+    # again where the pin stands.
+    access.clear()
+    access.update(access_table())
+    redone, missed = 0, []
+    for inst_name in sorted(cells):
+        for iterm, name in cells[inst_name]:
+            key = term_name(iterm)
+            top = chosen.get(key)
+            points = access_points(iterm)
+            if top is None or points is None:
+                continue
+            if cell_of(touch_point(top[0], top[3], top[4])) in {cell_of(point) for point in points}:
+                continue
+            for layer, rect in top[1] + top[2]:
+                shapes.remove(layer, rect, name)
+            tops = candidate_tops(iterm, pin_shapes(iterm), name)
+            if tops:
+                top = tops[0]
+                chosen[key] = top
+                redone += 1
+            else:
+                missed.append(inst_name)
+            for layer, rect in top[1] + top[2]:
+                shapes.add(layer, rect, name)
+    # A cell whose pin finds no such drop where it stands moves again
+    left = []
+    for inst_name in sorted(set(missed)):
+        before = {}
+        for iterm, name in cells[inst_name]:
+            top = chosen.pop(term_name(iterm), None)
+            if top is not None:
+                before[term_name(iterm)] = (top, name)
+                for layer, rect in top[1] + top[2]:
+                    shapes.remove(layer, rect, name)
+        if place_cell(inst_name):
+            moved += 1
+            continue
+        left.append(inst_name)
+        for key, (top, name) in before.items():
+            chosen[key] = top
+            for layer, rect in top[1] + top[2]:
+                shapes.add(layer, rect, name)
+    print(f"trunk_route: {redone} drops chosen again at their pins' access points, {len(set(missed)) - len(left)} "
+          f"cells moved again, {len(left)} left: {' '.join(left)}", flush=True)
 
     reserved = {}
     for name in names:
@@ -840,6 +977,129 @@ def main():
         print(f"trunk_route: {name}: no free bus track on {riser_layer} near {middle / units:.3f} um", flush=True)
         return None
 
+    def draw_l(name):
+        """Draw one net as an L of two buses joined by a via: one on the lower trunk layer, which the pins
+        near the driver reach by risers, and one on the upper layer, which the other pins reach straight
+        along the lower layer. This serves nets whose pins neither bus alone reaches."""
+        options = reserved[name]
+        if any(not tops for _, tops in options):
+            return None
+        along_lower = horizontal[bus_layer]
+        driver = next((tops[0][3] for term, tops in options
+                       if isinstance(term, odb.dbITerm) and term.isOutputSignal()), options[0][1][0][3])
+        far_point = max((tops[0][3] for _, tops in options),
+                        key=lambda point: abs(point[0] - driver[0]) + abs(point[1] - driver[1]))
+        lower_near = frame(*driver)[1]
+        upper_near = frame(*far_point)[0]
+        spacing = 2 * pitch[riser_layer]
+        for lower_v in near_tracks(bus_layer, lower_near, 10 * units)[:80]:
+            for upper_v in near_tracks(riser_layer, upper_near, 20 * units)[:60]:
+                corner = real(upper_v, lower_v)
+                if not free(via_shapes(pair, *corner), name) or not cut_free(riser_layer, corner, name):
+                    continue
+                lower_plans, upper_plans = [], []
+                for term, tops in options:
+                    plan = plan_pin(name, tops, lower_v)
+                    if plan is not None and (plan["riser"] is None or plan["riser"][0] == upper_v
+                                             or abs(plan["riser"][0] - upper_v) > spacing):
+                        plan["term"] = term
+                        lower_plans.append(plan)
+                        continue
+                    chain, items, patches, (x, y), pin_piece, riser_u = tops[0]
+                    u, v = frame(x, y)
+                    if abs(v - lower_v) <= spacing:
+                        break
+                    escape = [(bus_layer, segment(bus_layer, *real(u, v), *real(riser_u, v)))]
+                    escape += via_shapes(pair, *real(riser_u, v))
+                    end = real(upper_v, v)
+                    rect = segment(bus_layer, x, y, *end)
+                    if not wire_free(bus_layer, rect, name) or not free(via_shapes(pair, *end), name) \
+                            or not cut_free(riser_layer, end, name) or not quiet(bus_layer, u, upper_v, v, name):
+                        break
+                    drop_patches = [item for item in patches if item[0] != bus_layer]
+                    rects = [rect] + [box for layer, box in via_shapes(pair, *end) if layer == bus_layer]
+                    if chain:
+                        layer, cx, cy = chain[-1]
+                        rects += [box for name_, box in via_shapes((layer, bus_layer), cx, cy) if name_ == bus_layer]
+                    patch = min_area_patch(bus_layer, rects)
+                    if patch is not None:
+                        if not wire_free(bus_layer, patch, name):
+                            break
+                        drop_patches = drop_patches + [(bus_layer, patch)]
+                    upper_plans.append({"term": term, "chain": chain, "items": [i for i in items if i not in escape],
+                                        "patches": drop_patches, "top": (x, y), "pin_piece": pin_piece,
+                                        "end": end})
+                if len(lower_plans) + len(upper_plans) < len(options) or not upper_plans or not lower_plans:
+                    continue
+                lower_us = sorted({plan["bus_u"] for plan in lower_plans} | {upper_v})
+                lower_rect = segment(bus_layer, *real(lower_us[0], lower_v), *real(lower_us[-1], lower_v))
+                if not wire_free(bus_layer, lower_rect, name) \
+                        or not quiet(bus_layer, lower_us[0], lower_us[-1], lower_v, name):
+                    continue
+                upper_vs = sorted({frame(*plan["end"])[1] for plan in upper_plans} | {lower_v})
+                upper_rect = segment(riser_layer, *real(upper_v, upper_vs[0]), *real(upper_v, upper_vs[-1]))
+                if not wire_free(riser_layer, upper_rect, name) \
+                        or not quiet(riser_layer, upper_vs[0], upper_vs[-1], upper_v, name):
+                    continue
+
+                # Record the lower bus with its risers, the corner via, the straight runs and the upper bus
+                for plan in lower_plans:
+                    for layer, rect in plan["items"] + plan["patches"]:
+                        shapes.add(layer, rect, name)
+                    if plan["riser"] is not None:
+                        riser_u, v, _ = plan["riser"]
+                        u, _ = frame(*plan["top"])
+                        shapes.add(bus_layer, segment(bus_layer, *real(u, v), *real(riser_u, v)), name)
+                        shapes.add(riser_layer, segment(riser_layer, *real(riser_u, v), *real(riser_u, lower_v)), name)
+                        for point in (real(riser_u, v), real(riser_u, lower_v)):
+                            for layer, rect in via_shapes(pair, *point):
+                                shapes.add(layer, rect, name)
+                            add_cut(riser_layer, point)
+                        block_neighbours(riser_layer, v, lower_v, riser_u)
+                for layer, rect in via_shapes(pair, *corner):
+                    shapes.add(layer, rect, name)
+                add_cut(riser_layer, corner)
+                shapes.add(bus_layer, lower_rect, name)
+                block_neighbours(bus_layer, lower_us[0], lower_us[-1], lower_v)
+                for plan in upper_plans:
+                    for layer, rect in plan["items"] + plan["patches"]:
+                        shapes.add(layer, rect, name)
+                    shapes.add(bus_layer, segment(bus_layer, *plan["top"], *plan["end"]), name)
+                    for layer, rect in via_shapes(pair, *plan["end"]):
+                        shapes.add(layer, rect, name)
+                    add_cut(riser_layer, plan["end"])
+                    u, v = frame(*plan["top"])
+                    block_neighbours(bus_layer, u, upper_v, v)
+                shapes.add(riser_layer, upper_rect, name)
+                block_neighbours(riser_layer, upper_vs[0], upper_vs[-1], upper_v)
+
+                # Encode: the lower bus with its junction vias, the corner via among them, then the upper bus
+                junction_vias = [(corner, riser_layer)]
+                pin_paths = []
+                patches = []
+                for plan in lower_plans:
+                    plan["bus_layer"] = bus_layer
+                    steps = pin_steps(plan)
+                    if plan["riser"] is not None:
+                        riser_u, v, _ = plan["riser"]
+                        steps += [("point", *real(riser_u, v)), ("via", riser_layer), ("point", *real(riser_u, lower_v))]
+                        if (real(riser_u, lower_v), riser_layer) not in junction_vias:
+                            junction_vias.append((real(riser_u, lower_v), riser_layer))
+                    pin_paths.append((plan["term"], steps))
+                    patches += plan["patches"]
+                for plan in upper_plans:
+                    plan["bus_layer"] = bus_layer
+                    pin_paths.append((plan["term"], pin_steps(plan) + [("point", *plan["end"]), ("via", riser_layer)]))
+                    patches += plan["patches"]
+                encode(block, layers, name, bus_layer, [real(u, lower_v) for u in lower_us], junction_vias,
+                       pin_paths, patches, upper=(riser_layer, [real(upper_v, v) for v in upper_vs]))
+                length = (lower_us[-1] - lower_us[0]) + (upper_vs[-1] - upper_vs[0]) \
+                    + sum(abs(plan["riser"][2] - plan["riser"][1]) for plan in lower_plans if plan["riser"]) \
+                    + sum(abs(frame(*plan["end"])[0] - frame(*plan["top"])[0]) for plan in upper_plans)
+                return (lower_v, upper_v, lower_us[0], lower_us[-1], length)
+        print(f"trunk_route: {name}: no L of buses found", flush=True)
+        return None
+
     # Draw every net with quiet neighbouring tracks, then the few that found no room again without them
     report = open(REPORT, "w")
     crowded = []
@@ -857,9 +1117,16 @@ def main():
         quiet_tracks[0] = quiet_pass
         failures = []
         for name in pending:
+            started = time.time()
             drawn = None
-            for mode in (("lower", "upper") if lower_first(name) else ("upper", "lower")):
-                if mode == "upper":
+            for mode in (("lower", "upper", "l") if lower_first(name) else ("upper", "lower", "l")):
+                if mode == "l":
+                    drawn = draw_l(name)
+                    if drawn is not None:
+                        bus_v, upper_v, low, high, length = drawn
+                        layer = f"{bus_layer} with {riser_layer} at {upper_v / units:.3f},"
+                        break
+                elif mode == "upper":
                     drawn = draw_upper(name)
                     if drawn is not None:
                         bus_v, low, high, length = drawn
@@ -873,6 +1140,8 @@ def main():
                                                   for plan in plans if plan["riser"])
                         layer = bus_layer
                         break
+            print(f"trunk_route: {name} {'drawn' if drawn else 'not drawn'} in {time.time() - started:.0f} s",
+                  flush=True)
             if drawn is None:
                 failures.append(name)
                 continue
@@ -894,6 +1163,42 @@ def main():
     if pending:
         print(f"trunk_route: {len(pending)} of {len(names)} nets not drawn, left to the router: {' '.join(pending)}",
               flush=True)
+
+    # Pin access again, on the final placement and drawing. Its preferred points can differ from the first
+    # run's, since a class's points depend on the shapes around the instance that stands for it, so a drop
+    # counts as reachable when either run puts one of the pin's points in the drop's cell. The rest are
+    # listed; the detailed router may still find them reachable through points that neither run prefers.
+    first = access_points
+    second_table = access_table()
+
+    def second(term):
+        inst = term.getInst()
+        points = second_table.get(class_key(inst), {}).get(term.getMTerm().getName())
+        if not points:
+            return None
+        x0, y0 = inst.getLocation()
+        return [(x0 + x, y0 + y, layer) for x, y, layer in points]
+
+    misses = []
+    for name in names:
+        if name in pending:
+            continue
+        for term, tops in reserved[name]:
+            if not isinstance(term, odb.dbITerm):
+                continue
+            points = (first(term) or []) + (second(term) or [])
+            chain, _, _, top, pin_piece, _ = tops[0]
+            if cell_of(touch_point(chain, top, pin_piece)) not in {cell_of(point) for point in points}:
+                misses.append(f"{term_name(term)}")
+    print(f"trunk_route: {len(misses)} drawn pins touched outside the cells of their preferred access points: "
+          f"{' '.join(misses)}", flush=True)
+    with open(REPORT, "a") as appended:
+        appended.write(f"pins touched outside the cells of their preferred access points: {len(misses)} "
+                       f"{' '.join(misses)}\n")
+
+    # The route stage checks that its global router laid the same cells
+    if odb.dbIntProperty.find(block, "zcal_trunk_gcell") is None:
+        odb.dbIntProperty.create(block, "zcal_trunk_gcell", GCELL)
     odb.write_db(block.getDataBase(), TARGET)
     print(f"trunk_route: {len(names) - len(pending)} of {len(names)} nets drawn, wrote {TARGET}", flush=True)
 
@@ -903,10 +1208,11 @@ def is_padded(master):
     return master.isCore() and (len(master.getMTerms()) >= 5 or name.startswith("SDF") or name.startswith("ICG"))
 
 
-def encode(block, layers, name, bus_layer, bus_points, junction_vias, pin_paths, patches):
+def encode(block, layers, name, bus_layer, bus_points, junction_vias, pin_paths, patches, upper=None):
     """Write a net's fixed wire. Every path runs upward from its start, because the detailed router's
     reader takes each via's layer from the layer that its path began on: the bus, one via path at each
-    junction up to a riser, one path from each pin up to the bus or its riser, and each patch alone."""
+    junction up to a riser, a second bus on the upper layer where the net has one, one path from each
+    pin up to the bus or its riser, and each patch alone."""
     net = block.findNet(name)
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
@@ -919,9 +1225,16 @@ def encode(block, layers, name, bus_layer, bus_points, junction_vias, pin_paths,
         if point != last:
             junctions[point] = encoder.addPoint(*point)
             last = point
-    for point, upper in junction_vias:
+    for point, upper_layer in junction_vias:
         encoder.newPath(junctions[point], "FIXED")
-        encoder.addTechVia(VIA_OBJECTS[(bus_layer, upper)])
+        encoder.addTechVia(VIA_OBJECTS[(bus_layer, upper_layer)])
+    if upper is not None:
+        encoder.newPath(layers[upper[0]], "FIXED")
+        last = None
+        for point in upper[1]:
+            if point != last:
+                encoder.addPoint(*point)
+                last = point
     for term, steps in pin_paths:
         layer, x, y = steps[0]
         encoder.newPath(layers[layer], "FIXED")
