@@ -194,6 +194,7 @@ $(BUILD)/zcal_dac/5_eco.odb: $(BUILD)/zcal_dac/5_eco.hash
 	$(call run_stage,zcal_dac,5_eco,DESIGN=zcal_dac $(OPENROAD_zcal_dac) flow/lib/eco.tcl)
 
 $(BUILD)/zcal_top/5_eco.hash: $(BUILD)/zcal_top/5_route.odb $(call BACK_SCRIPTS,zcal_top) flow/zcal_top/eco.tcl flow/lib/eco.tcl \
+	flow/lib/eco_hold.tcl \
 	$(DAC_VIEWS) $(DAC_MODELS) FORCE
 	$(call stamp)
 

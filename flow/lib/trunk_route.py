@@ -149,6 +149,9 @@ def main():
     def cell_of(point):
         return (point[0] // GCELL, point[1] // GCELL)
 
+    # Drops keep to their pins' access cells unless a cell finds no place where they can
+    use_access = [True]
+
     # Classify the trunk once, on the built tree
     found = clock_reach.classify(block)
     names = sorted(found, key=lambda name: -found[name][0])
@@ -491,7 +494,7 @@ def main():
                 break
             _, top_x, top_y = chain[-1]
             drawn.append((chain, items, patches, (top_x, top_y), pin_piece))
-        if points is not None:
+        if points is not None and use_access[0]:
             cells_with_access = {cell_of(point) for point in points}
             drawn = [entry for entry in drawn if cell_of(touch_point(entry[0], entry[3], entry[4]))
                      in cells_with_access]
@@ -792,7 +795,13 @@ def main():
     for inst_name in sorted(cells):
         origin = block.findInst(inst_name).getLocation()
         if not place_cell(inst_name):
-            unplaced.append(inst_name)
+            use_access[0] = False
+            relocated = place_cell(inst_name)
+            use_access[0] = True
+            if relocated:
+                print(f"trunk_route: {inst_name} placed with drops outside its pins' access cells", flush=True)
+            else:
+                unplaced.append(inst_name)
         elif block.findInst(inst_name).getLocation() != origin:
             moved += 1
     print(f"trunk_route: {moved} trunk cells moved to free their pin drops", flush=True)

@@ -46,3 +46,7 @@ set route_gate -50
 # Hold uncertainty in the flow at the registers fed by partition outputs: the constraints' 8 ps and 30 ps
 # for the partition views' late arcs
 set boundary_hold_uncertainty 38
+
+# The ECO stage closes the hold misses that flavour swaps leave with delay cells, routing only the
+# touched nets again (flow/lib/eco_hold.tcl)
+set eco_hold_buffers 1

@@ -1,0 +1,98 @@
+# Hold buffers on a routed level, sourced by the timing ECO after its flavour swaps
+#
+# Each hold miss that the swaps left gets delay cells in front of its endpoint, beside the endpoint's
+# cell, where the endpoint's setup slack at SS pays for them. The cells are legalized, the wires of every
+# net whose pins were added or moved are removed, and only those nets are routed again: incremental
+# global routing, then detailed routing, which keeps every other wire. The registers fed by partition
+# outputs keep the route stage's boundary hold uncertainty, because the partitions' timing views give
+# their outputs late (see apply_boundary_hold_margin). Shift paths are included.
+
+set delay_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+apply_boundary_hold_margin
+foreach port $test_controls {
+  unset_case_analysis [get_ports $port]
+}
+
+# The worst hold slack of each endpoint over both corners
+proc hold_misses {} {
+  set misses [dict create]
+  foreach corner {FF SS} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+        dict set misses $name $slack
+      }
+    }
+  }
+  return $misses
+}
+
+set misses [hold_misses]
+puts "eco_hold: [dict size $misses] hold misses after the flavour swaps"
+if {[dict size $misses]} {
+  # Record where every cell stands, so that the nets of added and moved cells are known afterwards
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  # Up to three rounds: one delay cell per miss and round, where setup at SS keeps twice the margin
+  set added {}
+  for {set round 0} {$round < 3 && [dict size $misses]} {incr round} {
+    set count 0
+    dict for {name slack} $misses {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup < 2 * $setup_margin + 15} {
+        puts "eco_hold: $name misses hold by [format %.1f [expr {-$slack}]] ps and keeps [format %.1f $setup] ps of setup, left"
+        continue
+      }
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [$cell getBBox]
+      set buffer eco_hold_[llength $added]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      lappend added $buffer
+      incr count
+    }
+    puts "eco_hold: round $round, $count delay cells"
+    if {!$count} break
+    set misses [hold_misses]
+  }
+  puts "eco_hold: [llength $added] delay cells added, [dict size $misses] misses left"
+
+  # Legalize, then route again only the nets whose pins were added or moved. The trunk's nets stay drawn.
+  detailed_placement
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_hold: [dict size $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+}
+foreach port $test_controls {
+  set_case_analysis 0 [get_ports $port]
+}
