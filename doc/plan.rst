@@ -558,6 +558,11 @@ signal routing:
   its neighbouring tracks are blocked for other wire, leaving out 0.6 um at
   each end where the drops and vias crowd. A supply strap may be the
   neighbour, since it shields the trunk as well as an empty track.
+* Cuts between the two trunk layers stand at least 0.1 um (centre to
+  centre) from the supply's cuts, from other nets' cuts and from the net's
+  own, or coincide with them. Where a pin's straight run to an upper bus
+  would end too close to another pin's, that pin takes another of its free
+  drops.
 * A net that finds no bus track that serves every pin is tried with its bus
   on the upper layer and straight risers on the lower, then as an L of two
   buses joined by a via (one on each trunk layer, each pin joining the one

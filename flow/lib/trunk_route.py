@@ -308,6 +308,11 @@ def main():
                     return False
         return True
 
+    def apart(point, taken):
+        """Whether a cut between the trunk layers keeps the cut room from the net's own cuts, or coincides."""
+        return all(other == point or abs(other[0] - point[0]) >= CUT_ROOM or abs(other[1] - point[1]) >= CUT_ROOM
+                   for other in taken)
+
     def near_tracks(layer, value, reach):
         found_tracks = [t for t in tracks[layer] if abs(t - value) <= reach]
         return sorted(found_tracks, key=lambda t: abs(t - value))
@@ -551,16 +556,16 @@ def main():
         plan["patches"] = patches
         return plan
 
-    def plan_pin(name, tops, bus_v):
+    def plan_pin(name, tops, bus_v, taken=()):
         for top in tops:
-            plan = plan_route(name, top, bus_v)
+            plan = plan_route(name, top, bus_v, taken=taken)
             if plan is not None:
                 plan = with_patches(plan, name)
             if plan is not None:
                 return plan
         return None
 
-    def plan_route(name, top, bus_v, why=None):
+    def plan_route(name, top, bus_v, why=None, taken=()):
         """A way from a pin to the bus track that is free of foreign shapes, or None."""
         chain, items, patches, (x, y), pin_piece, riser_u = top
         u, v = frame(x, y)
@@ -611,7 +616,8 @@ def main():
                     why["quiet"] += 1
                 continue
             if not free(via_shapes(pair, *real(option, bus_v)), name) or not cut_free(riser_layer, real(option, bus_v), name) \
-                    or not cut_free(riser_layer, real(option, v), name):
+                    or not cut_free(riser_layer, real(option, v), name) \
+                    or not apart(real(option, bus_v), taken) or not apart(real(option, v), taken):
                 if why is not None:
                     why["ends"] += 1
                 continue
@@ -884,12 +890,15 @@ def main():
         middle = across[len(across) // 2]
         for bus_y in near_tracks(bus_layer, middle, 40 * units)[:600]:
             plans = []
+            taken = []
             for term, tops in options:
-                plan = plan_pin(name, tops, bus_y)
+                plan = plan_pin(name, tops, bus_y, taken)
                 if plan is None:
                     break
                 plan["term"] = term
                 plans.append(plan)
+                if plan["riser"] is not None:
+                    taken += [real(plan["riser"][0], plan["riser"][1]), real(plan["riser"][0], bus_y)]
             if len(plans) < len(options):
                 continue
             low = min(plan["bus_u"] for plan in plans)
@@ -909,6 +918,61 @@ def main():
         print(f"trunk_route: {name}: no free bus track near {middle / units:.3f} um", flush=True)
         return None
 
+    alternatives = {}
+
+    def straight_plan(name, term, tops, bus_v, _, taken, end_of):
+        """A pin's straight run along the lower layer to a bus on the upper one, from its reserved drop or,
+        where that run's cut would crowd one of the net's own, from another drop of the same pin."""
+        key = term_name(term)
+        candidates = [tops[0]]
+        for attempt in range(2):
+            for top in candidates:
+                chain, items, patches, (x, y), pin_piece, riser_u = top
+                end = end_of(top)
+                if not apart(end, taken):
+                    continue
+                escape = [(bus_layer, segment(bus_layer, *real(*frame(x, y)), *real(riser_u, frame(x, y)[1])))]
+                escape += via_shapes(pair, *real(riser_u, frame(x, y)[1]))
+                drop_items = [item for item in items if item not in escape]
+                drop_patches = [item for item in patches if item[0] != bus_layer]
+                rect = segment(bus_layer, x, y, *end)
+                if not wire_free(bus_layer, rect, name) or not free(via_shapes(pair, *end), name) \
+                        or not cut_free(riser_layer, end, name):
+                    continue
+                u, v = frame(x, y)
+                along = frame(*end)[0]
+                if not quiet(bus_layer, u, along, v, name):
+                    continue
+                rects = [rect] + [box for layer, box in via_shapes(pair, *end) if layer == bus_layer]
+                if chain:
+                    layer, cx, cy = chain[-1]
+                    rects += [box for name_, box in via_shapes((layer, bus_layer), cx, cy) if name_ == bus_layer]
+                patch = min_area_patch(bus_layer, rects)
+                if patch is not None:
+                    if not wire_free(bus_layer, patch, name):
+                        continue
+                    drop_patches = drop_patches + [(bus_layer, patch)]
+                return {"term": term, "chain": chain, "items": drop_items, "patches": drop_patches,
+                        "top": (x, y), "pin_piece": pin_piece, "end": end, "drop": top}
+            if attempt == 0:
+                # Only a crowded cut calls for another drop
+                if apart(end_of(tops[0]), taken):
+                    return None
+                if key not in alternatives:
+                    term_shapes = pin_shapes(term) if isinstance(term, odb.dbITerm) else bterm_shapes(term)
+                    alternatives[key] = [top for top in candidate_tops(term, term_shapes, name)
+                                         if top[3] != tops[0][3]][:8]
+                candidates = alternatives[key]
+        return None
+
+    def keep_drops(name, plans):
+        """Reserve for the final checks the drops that the drawn plans took in place of the first ones."""
+        for plan in plans:
+            if "drop" not in plan:
+                continue
+            reserved[name] = [(term, [plan["drop"]] if term_name(term) == term_name(plan["term"]) else tops)
+                              for term, tops in reserved[name]]
+
     def draw_upper(name):
         """Draw one net with its bus on the upper trunk layer, each drop's top running straight along
         the lower layer to it. This serves nets whose pins spread across the lower layer's direction."""
@@ -924,31 +988,14 @@ def main():
         middle = across[len(across) // 2]
         for bus_v in near_tracks(riser_layer, middle, 40 * units)[:600]:
             plans = []
+            taken = []
             for term, tops in options:
-                chain, items, patches, (x, y), pin_piece, riser_u = tops[0]
-                escape = [(bus_layer, segment(bus_layer, *real(*frame(x, y)), *real(riser_u, frame(x, y)[1])))]
-                escape += via_shapes(pair, *real(riser_u, frame(x, y)[1]))
-                drop_items = [item for item in items if item not in escape]
-                drop_patches = [item for item in patches if item[0] != bus_layer]
-                end = end_point(x, y, bus_v)
-                rect = segment(bus_layer, x, y, *end)
-                if not wire_free(bus_layer, rect, name) or not free(via_shapes(pair, *end), name) \
-                        or not cut_free(riser_layer, end, name):
+                plan = straight_plan(name, term, tops, bus_v, end_point(*tops[0][3], bus_v), taken,
+                                     lambda top: end_point(*top[3], bus_v))
+                if plan is None:
                     break
-                low, high = (x, end[0]) if along_lower else (y, end[1])
-                if not quiet(bus_layer, low, high, y if along_lower else x, name):
-                    break
-                rects = [rect] + [box for layer, box in via_shapes(pair, *end) if layer == bus_layer]
-                if chain:
-                    layer, cx, cy = chain[-1]
-                    rects += [box for name_, box in via_shapes((layer, bus_layer), cx, cy) if name_ == bus_layer]
-                patch = min_area_patch(bus_layer, rects)
-                if patch is not None:
-                    if not wire_free(bus_layer, patch, name):
-                        break
-                    drop_patches = drop_patches + [(bus_layer, patch)]
-                plans.append({"term": term, "chain": chain, "items": drop_items, "patches": drop_patches,
-                              "top": (x, y), "pin_piece": pin_piece, "end": end})
+                plans.append(plan)
+                taken.append(plan["end"])
             if len(plans) < len(options):
                 continue
             positions = sorted({(plan["end"][1] if along_lower else plan["end"][0]) for plan in plans})
@@ -959,6 +1006,7 @@ def main():
                 continue
 
             # Record and encode
+            keep_drops(name, plans)
             for plan in plans:
                 for layer, rect in plan["items"] + plan["patches"]:
                     shapes.add(layer, rect, name)
@@ -1007,12 +1055,15 @@ def main():
                 if not free(via_shapes(pair, *corner), name) or not cut_free(riser_layer, corner, name):
                     continue
                 lower_plans, upper_plans = [], []
+                taken = [corner]
                 for term, tops in options:
-                    plan = plan_pin(name, tops, lower_v)
+                    plan = plan_pin(name, tops, lower_v, taken)
                     if plan is not None and (plan["riser"] is None or plan["riser"][0] == upper_v
                                              or abs(plan["riser"][0] - upper_v) > spacing):
                         plan["term"] = term
                         lower_plans.append(plan)
+                        if plan["riser"] is not None:
+                            taken += [real(plan["riser"][0], plan["riser"][1]), real(plan["riser"][0], lower_v)]
                         continue
                     chain, items, patches, (x, y), pin_piece, riser_u = tops[0]
                     u, v = frame(x, y)
@@ -1023,8 +1074,10 @@ def main():
                     end = real(upper_v, v)
                     rect = segment(bus_layer, x, y, *end)
                     if not wire_free(bus_layer, rect, name) or not free(via_shapes(pair, *end), name) \
-                            or not cut_free(riser_layer, end, name) or not quiet(bus_layer, u, upper_v, v, name):
+                            or not cut_free(riser_layer, end, name) or not quiet(bus_layer, u, upper_v, v, name) \
+                            or not apart(end, taken):
                         break
+                    taken.append(end)
                     drop_patches = [item for item in patches if item[0] != bus_layer]
                     rects = [rect] + [box for layer, box in via_shapes(pair, *end) if layer == bus_layer]
                     if chain:
