@@ -136,23 +136,158 @@ short straight risers). On the partition's tree that leaves no duplicate cut
 and two close pairs by a rough count of cut centres, so the cut-spacing rule
 needs one more look; the layout has not been rebuilt with it.
 
-Not done
---------
+The first top rebuild on dac-final-5 stopped in detailed routing
+----------------------------------------------------------------
 
 The top was rebuilt on dac-final-5 as far as routing. Its trunk stage drew 74
 of 76 trunk nets on the new tree, moving 172 cells, and left ``net9430`` and
 ``clknet_0_u_cmac.gated_clk`` to the router. Global routing repaired setup to
 +9.8 ps (from -143.6 ps before repair), and the detailed router then stopped
-at 20% of its first pass (``build/zcal_top/5_route.log``):
+at 20% of its first pass:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin delaybuf_6_clk/Y does not have access point
 
-``delaybuf_6_clk`` drives the drawn net ``delaynet_6_clk``; the router still
-looks for an access point on a pin whose drop is already drawn, and found none
-beside the drawn via. This is open: the top has no routed layout with the
-drawn trunk, and its rule check, flat timing, flat clock and the comparison of
-the views with flat timing wait for it. The two nets that need an L-shaped bus
-are listed above, and the four partition branches of the top's trunk have not
-yet been compared with each other.
+Cause: the detailed router splits the layout into workers of whole global
+routing cells (0.57 um at both levels). A worker that holds a route object
+touching a pin, here the first via of the drawn drop on ``delaybuf_6_clk/Y``,
+takes that pin into its net and looks for one of the pin's access points
+inside the worker. The drop's via stood at x = 271.323 um, 3 nm east of the
+cell edge at 271.320 um, while the pin's access points lay west of it, on the
+pin's horizontal bars. Pin access itself was complete (``pin_access`` on the
+trunk stage's database: 149,776 pins, none without an access point).
+
+Fix (2fc827a and b590a9d): the trunk stage runs pin access before the
+drawing, after the cell moves and after the drawing. Each drop must touch its
+pin inside a routing cell that holds one of the pin's preferred access points
+for the instance's class (master, orientation and offset to the tracks); a
+cell that moved into a class with no instance yet takes the points of the
+class that differs only along the rows. A drop that misses is chosen again,
+and its cell moves again where none is free; a cell that finds no place at
+all is placed without the restriction and named in the log. The stage lists
+the pins whose touch still lies outside the cells of their preferred points
+(preferred points change with the instance that stands for the class, so the
+list is conservative; the router accepts any of the class's points). The
+route stage checks that its global router laid 0.57 um cells. A scan of the
+supply's cuts, which made the top's stage run past 30 minutes, now uses bins.
+
+On the development trees (``build/*/4_cts.odb`` of this pass, trunk stage in a
+scratch folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drawn nets
+     - cells moved
+     - pins outside their preferred access cells
+   * - ``zcal_dac``
+     - 49 of 49
+     - 69 (3 moved again)
+     - 0
+   * - ``zcal_top``
+     - 73 of 76
+     - 230 (25 moved again)
+     - 6 (two buffers' outputs and the four partition ``clk`` pins, whose
+       blocks report no preferred point)
+
+The L-shaped bus now draws ``net9430`` (a bus on M6 joined to one on M7 at
+26.704 um, 494 um of trunk wire for 12 pins).
+
+Rebuild from an empty ``build/`` (dac-final-6, top-final-6)
+-----------------------------------------------------------
+
+``make -j2 signoff RECORD=1`` from an empty ``build/`` at b590a9d, started
+04:37 UTC (wall time in `signoff_run.rst <signoff_run.rst>`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - trunk nets drawn
+     - cells moved (again for access)
+     - pins outside their preferred access cells
+     - stage time
+   * - ``zcal_dac`` (dac-final-6)
+     - 49 of 49, 25 with the bus on M6 and 24 on M5, 4,184 um of trunk wire
+     - 69 and 2 traded (3)
+     - 0
+     - 85 s
+   * - ``zcal_top`` (top-final-6)
+     - 84 of 85
+     - 211 (20)
+     - 7: ``clock_delay_1/Y``, ``clkbuf_0_clk/A`` and ``/Y``, the four
+       partition ``clk`` pins
+     - 647 s
+
+The partition's detailed router finished with no violation (2,626 s on 6
+threads). Its rule check on the final layout:
+
+.. code-block:: text
+
+   count reserved_track_wires 0
+   count unlisted_long_clock_nets 0
+   count trunk_segments_below_trunk_layers 0
+   count missing_padding 0
+   check_rules: PASS
+
+The sign-off routing check (``signoff run signoff/zcal_dac.toml --only
+routing,...`` beside the top's build) now finds 2 violations on the trunk
+against 15 on dac-final-5, both ``Lef58CutSpacingTable`` on V5:
+
+.. code-block:: text
+
+   Lef58CutSpacingTable/V5: clknet_3_1_0_clk_regs at 14.388 44.752 um
+   Lef58CutSpacingTable/V5: clknet_0_u_correlator.g_subdac[1].accumulate_clk at 68.316 51.120 um
+
+Cause: both nets have their bus on M6 (the upper layer), and two of their
+pins drop onto neighbouring M5 tracks, so their straight runs end in two V5
+cuts 48 nm apart on the bus (x = 14.364 and 14.412 um at y = 44.752 um). The
+drawing keeps its cuts 0.1 um from other nets' cuts and from the supply's, but
+did not compare a net's own cuts with each other. A trial that rejects such a
+bus position (in a scratch copy of the script) leaves one partition net with
+no pattern at all, so the fix needs a second drop for one of the two pins; it
+is not in this build.
+
+The top's one undrawn net, ``clock_pad_102_net`` (2 pins, 118.7 um reach),
+found no bus track, no upper bus and no L. A trial that takes a failing net's
+neighbours out, draws it first and draws them again (scratch copy, on the
+development tree's ``clknet_0_u_cmac.gated_clk``) found no room either: the
+pins' own reserved drops and their escape jogs block each other at the
+driving cell.
+
+The top's detailed router finished with no violation on this layout: DRT-1231
+did not recur, and the route stage took 5,727 s on 10 threads (first pass
+10,473 markers, then 1,187, 547, 35, 3 and 0). The rule check on the routed top
+(``build/zcal_top/5_route.odb``, before the ECO stage, which adds three delay
+cells and touches no trunk net):
+
+.. code-block:: text
+
+   count reserved_track_wires 0
+   count unlisted_long_clock_nets 0
+   info  85 trunk nets checked, 2158 segments and patches on M1, M2, M3, M4, M5 examined
+   count trunk_segments_below_trunk_layers 2  e.g. clock_pad_102_net:M3:0.432um, clock_pad_102_net:M2:0.324um
+   count missing_padding 0
+   check_rules: FAIL
+
+Both counted segments belong to the one net the stage left to the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - trunk segments below the trunk layers, before
+     - after
+   * - ``zcal_dac``
+     - 536 on 49 nets (dac-final-4, new check, list classified on it)
+     - 0 (dac-final-5, dac-final-6)
+   * - ``zcal_top``
+     - 1,537 on 77 nets (top-final-5, the same way)
+     - 2 on 1 net of 85 (top-final-6, routed, before the ECO stage)
+
+The layouts of this build also hold seven pairs of one net's V6 cuts 64 nm
+apart in the top and the two V5 pairs above in the partition (found by a
+count of cut centres on ``4_trunk.odb``); f8a5fbe keeps a net's own cuts
+apart and leaves none on trials on both trees, but is not in this build.

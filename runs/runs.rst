@@ -255,6 +255,30 @@ count are not measured before routing.
      - 36,806
      - 11,768
      - `Clock trunk drawn by script <clock_trunk.rst>`_
+   * - dac-final-6
+     - ``zcal_dac``
+     - final layout with the trunk's drops in their pins' access cells,
+       from an empty ``build/`` (``make -j2 signoff RECORD=1`` at b590a9d)
+     - +10.8 (ECO stage, extracted)
+     - 0
+     - +0.3 (FF, ECO stage, extracted)
+     - 0
+     - 0 (router); 2 in the sign-off routing check
+     - 36,785
+     - 11,768
+     - `Clock trunk drawn by script <clock_trunk.rst>`_
+   * - top-final-6
+     - ``zcal_top``
+     - routed top with the drawn trunk on dac-final-6, the same run
+     - -27.3 (routed, extracted, before the ECO stage; the ``u_cmac`` clock
+       gate's enable)
+     - -27.5
+     - +8.3 (routed, extracted, with the flow's boundary hold uncertainty)
+     - 0
+     - 0 (router)
+     - 50,687
+     - 75,613
+     - `Clock trunk drawn by script <clock_trunk.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

@@ -2,13 +2,13 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_dac, dac-final-5](runs/images/zcal_dac_final.png)
+![Final zcal_dac, dac-final-6](runs/images/zcal_dac_final.png)
 
 ![Final zcal_top, top-final-5](runs/images/zcal_top_final.png)
 
-This pass replaced the clock-trunk rule with the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's Liberty views now carry the clock slew measured at the partition pins in the routed top.
+The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). Each drop meets its pin inside a global routing cell that holds one of the pin's access points, which ended the detailed router's stop on the top (DRT-1231). The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-The partition `zcal_dac` was rebuilt with the drawn trunk from an empty `build/` (run dac-final-5). Its rule check counts zero on all three rules, and its sign-off run passed 26 checks, DRC, LVS, timing and clocks among them, but ended **SIGNOFF FAIL**: the routing check finds 15 violations on the drawn trunk (duplicate junction cuts, V5 cut spacing and M5 minimum area, fixed in the drawing at ebe4d9c but not yet rebuilt), and the recorded cell area grew 5% with the route stage's hold buffers ([runs/zcal_dac_signoff_final5.txt](runs/zcal_dac_signoff_final5.txt)). The top `zcal_top` is **not signed off**: its rebuild on the new partition stopped in detailed routing (DRT-1231 on a pin of a drawn trunk net), so the top's figures below are still those of top-final-5 on the previous partition (dac-final-4), and the flat timing, flat clock and view comparison on the new pair are not yet run. Open items stand in `signoff/pending`, each with its figure.
+Both levels were rebuilt from an empty `build/` in one `make -j2 signoff RECORD=1` at b590a9d (dac-final-6 and top-final-6, [runs/clock_trunk.rst](runs/clock_trunk.rst)). The partition's rule check counts zero on all three rules; its router finished clean, and its sign-off routing check finds 2 cut-spacing misses on the drawn trunk (two V5 cuts of one net 48 nm apart), against 15 on dac-final-5. The top's router finished clean with 84 of 85 trunk nets drawn; its rule check counts 2 segments below the trunk layers, both on the one net left to the router (`clock_pad_102_net`). The routed top missed setup at SS by 27.3 ps at the `u_cmac` clock gate's enable before its ECO stage. Commit f8a5fbe, after this build, keeps a net's own trunk cuts apart (no close pair left on trials on both trees) and is not yet in the layouts. **Neither level is signed off**; the sign-off figures of this build, flat timing and flat clock are recorded in [runs/signoff_run.rst](runs/signoff_run.rst) as far as they have run. Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +12.6 ps (dac-final-5); `zcal_top` +23.1 ps and the flat design +23.1 ps on the previous partition (top-final-5) | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.1 ps at FF and +9.8 ps at TT after its ECO stage (dac-final-5). On the previous pair (top-final-5): `zcal_top` +2.9 ps at FF, flat design -6.4 ps at FF and -3.3 ps at SS from `u_dac3` into the top (open) | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.8 ps (dac-final-6, sign-off `slack` on its final layout); `zcal_top` -27.3 ps at the `u_cmac` clock gate on the routed top-final-6 before its ECO stage (open); +23.1 ps and the flat design +23.1 ps on the previous pair (top-final-5) | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.3 ps after its ECO stage (dac-final-6, sign-off `slack`). On the previous pair (top-final-5): `zcal_top` +2.9 ps at FF, flat design -6.4 ps at FF and -3.3 ps at SS from `u_dac3` into the top (open) | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7%, `zcal_top` 98.7% and 97.4% | sign-off |
@@ -29,8 +29,8 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | insertion delay, any flop of the flat design | at most 600 ps | 569.5 ps at SS; partitions' registers 494 to 568 ps, the top's 490 to 570 ps | `scripts/check_clock.tcl` (flat), top-final-5 |
 | skew across all flops of the flat design | at most 100 ps | 79.1 ps at SS, 82.5 ps at FF on top-final-5; `zcal_dac` alone 56.1 ps at SS and 37.0 ps at FF (dac-final-5, against 34.9 ps before) | `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-5), `zcal_top` 1.35% VDD, 1.41% VSS (top-final-5) | sign-off |
-| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-5). `zcal_top` not yet rebuilt with the drawn trunk (open) | `scripts/check_rules.py` |
-| DRC and LVS | kit decks | `zcal_dac` DRC and LVS clean, but the sign-off routing check finds 15 violations on the drawn trunk (dac-final-5, open); `zcal_top` clean on top-final-5 | sign-off |
+| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-6). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 2, both on the one undrawn trunk net (top-final-6 routed, open) | `scripts/check_rules.py` |
+| DRC and LVS | kit decks | `zcal_dac`: the sign-off routing check finds 2 V5 cut-spacing misses on the drawn trunk (dac-final-6, open; 15 on dac-final-5); DRC and LVS of dac-final-6 in [runs/signoff_run.rst](runs/signoff_run.rst); `zcal_top` clean on top-final-5 | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
@@ -101,6 +101,7 @@ The sign-off command does not measure everything the specification asks for. The
 | `scripts/rules_report.sh` | the rule-check report of both final layouts, with the objects checked and the trunk nets | a missing count fails it |
 | `scripts/check_views.py` | every LEF pin of both levels has a Liberty pin at SS, TT and FF, a netlist port and a GDS label, the top's pins lie on their planned edges, and the SDC stands alone | `tests/cases/bad_lef_pin.sh` (`make views`) |
 | `scripts/view_arcs.tcl` | the worst hold and setup slack through each partition's `cmd_*`, `twd_*` and `rsp_data[13]` pins, over the partition's timing view or flat, for comparing the two | none: it reports figures and judges nothing |
+| `scripts/partition_clock_slew.tcl` | the clock slew and arrival at the four partition `clk` pins of the routed top at one corner, against the slew that the partition's views were written with | a missing input or pin fails it; it judges nothing |
 | `scripts/check_clock.tcl` | insertion delay (600 ps) and skew (100 ps) over every register clock pin, of one level or (`FLAT=1`) of the flat design, one corner a session | the placed partition without a tree (`make check`); `tests/cases/bad_clock_branch.sdc` (`make signoff`) |
 | `scripts/flat_timing.tcl` | setup and hold of the flat design from both levels' netlists and SPEF, at SS and FF in both modes, with every loaded net annotated | `tests/cases/bad_spef_net.sh` (`make signoff`) |
 | `scripts/scan_shift.sh` | a pattern shifted through every chain of a final netlist, the top with its partitions (19 chains) | `tests/cases/bad_scan_chain.tcl` and `bad_scan_netlist.tcl` |
