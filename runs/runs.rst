@@ -270,10 +270,11 @@ count are not measured before routing.
    * - top-final-6
      - ``zcal_top``
      - routed top with the drawn trunk on dac-final-6, the same run
-     - -27.3 (routed, extracted, before the ECO stage; the ``u_cmac`` clock
-       gate's enable)
-     - -27.5
-     - +8.3 (routed, extracted, with the flow's boundary hold uncertainty)
+     - -8.8 after the ECO stage (-27.3 before; the ``u_cmac`` clock gate's
+       enable, extracted)
+     - -8.8
+     - +1.0 (FF, ECO stage, extracted, with the flow's boundary hold
+       uncertainty)
      - 0
      - 0 (router)
      - 50,687

@@ -46,14 +46,18 @@ From ``build/LEVEL/runtime.txt`` (seconds):
      - 5,727
    * - ECO
      - 81
-     - running at this record's commit (3 hold delay cells, 14 nets routed
-       again)
+     - 3,862 (SLVT on 41 cells of the setup paths and 5 slew drivers, then 3
+       hold delay cells and 14 nets routed again: first pass 311 markers, 0
+       after the fifth)
    * - final, GDS and views
      - 175
      -
 
 The partition was complete at 05:28 (51 minutes). The top's route stage ended
-at 07:40 with no router violation.
+at 07:40 with no router violation, and its ECO stage at 08:43 with setup
+-8.8 ps at SS (from -27.3 ps, at the ``u_cmac`` clock gate's enable, whose
+clock arrives 204 ps before the launching register's) and hold +1.0 ps at FF
+with the flow's boundary uncertainty, on the stage's own extraction.
 
 Sign-off so far
 ---------------
