@@ -274,6 +274,11 @@ cells and touches no trunk net):
 
 Both counted segments belong to the one net the stage left to the router.
 
+With the drawn trunk the four partition ``clk`` pins of top-final-6 have one
+arrival within 0.5 ps (245.2 to 245.7 ps at SS, 167.1 to 167.5 ps at FF,
+``scripts/partition_clock_slew.tcl``), against a spread of 23 ps and 298 ps
+of trunk delay on top-final-5; the plan gave 260 ps at SS.
+
 .. list-table::
    :header-rows: 1
 

@@ -62,11 +62,71 @@ partition output get 38 ps of hold uncertainty in the flow (8 ps of the
 constraints and 30 ps for the views), applied by ``apply_boundary_hold_margin``
 in the clock-tree and route stages. Sign-off keeps the constraints' 8 ps.
 
-Not yet measured
-----------------
+On the rebuilt pair (dac-final-6, top-final-6)
+----------------------------------------------
 
-The top has not been rebuilt on the new views in this pass, so the comparison
-within 2 ps that the specification asks for, the slew at the partition pins
-in the new top, and flat timing on it are still to be run. The comparison
-figures above were measured with ``scripts/view_arcs.tcl`` on top-final-5 (at
-FF and SS) and on the trial view (at SS).
+The clock at the partition pins of top-final-6, from
+``scripts/partition_clock_slew.tcl`` (one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rise slew at the four ``clk`` pins
+     - slew the views were written with
+     - arrival at the pins
+   * - SS
+     - 63.8 to 64.7 ps (mean 64.2)
+     - 84.6 ps
+     - 245.2 to 245.7 ps
+   * - FF
+     - 55.0 to 56.1 ps (mean 55.5)
+     - 77.0 ps
+     - 167.1 to 167.5 ps
+   * - TT
+     - 57.1 to 58.2 ps (mean 57.7)
+     - 78.5 ps
+     - 195.0 to 195.5 ps
+
+The drawn trunk gives the four pins one slew and one arrival within 0.5 ps
+(23 ps apart on top-final-5), and the slew is about 21 ps below the one the
+views were written with, which came from top-final-5's routed trunk. The
+views of dac-final-6 therefore use a slew 21 ps too slow; the next partition
+build takes the new means.
+
+``scripts/view_arcs.tcl`` on the pair, over the views (``VIEW=1``) and flat
+(``VIEW=0``), worst slack of each group over the four partitions, view minus
+flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - hold at SS
+     - hold at FF
+     - setup at SS
+     - setup at FF
+   * - through ``cmd_*``
+     - +11.6 to +14.1 ps
+     - +2.6 to +8.3 ps
+     - +64.7 to +91.9 ps
+     - +35.9 to +48.2 ps
+   * - through ``twd_*``
+     - -43.3 to -1.6 ps
+     - -21.4 to +0.4 ps
+     - +59.7 to +129.1 ps
+     - +28.0 to +77.0 ps
+   * - through ``rsp_data[13]``
+     - +41.8 to +41.9 ps
+     - +22.1 ps
+     - -31.8 to -31.1 ps
+     - -15.4 to -15.3 ps
+
+The 2 ps agreement that the specification asks for is not met. The output
+arc stays late by about 10% of the clock-to-output path (hold optimistic by
+22 ps at FF and 42 ps at SS), the cause found on top-final-5, and the slower
+clock slew of the views adds to it. Flat hold through ``rsp_data[13]`` now
+passes with +10.7 ps at FF and +29.0 ps at SS (the worst of the four
+partitions), since the top's flow holds those registers to 38 ps of hold
+uncertainty; the flat minima of the other groups are +43.5 ps (``cmd_*``) and
++66.9 ps (``twd_*``) at FF.

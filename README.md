@@ -4,7 +4,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 ![Final zcal_dac, dac-final-6](runs/images/zcal_dac_final.png)
 
-![Final zcal_top, top-final-5](runs/images/zcal_top_final.png)
+![Final zcal_top, top-final-6](runs/images/zcal_top_final.png)
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). Each drop meets its pin inside a global routing cell that holds one of the pin's access points, which ended the detailed router's stop on the top (DRT-1231). The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
