@@ -8,7 +8,7 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). Each drop meets its pin inside a global routing cell that holds one of the pin's access points, which ended the detailed router's stop on the top (DRT-1231). The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-Both levels were rebuilt from an empty `build/` in one `make -j2 signoff RECORD=1` at b590a9d (dac-final-6 and top-final-6, [runs/clock_trunk.rst](runs/clock_trunk.rst)). The partition's rule check counts zero on all three rules; its router finished clean, and its sign-off routing check finds 2 cut-spacing misses on the drawn trunk (two V5 cuts of one net 48 nm apart), against 15 on dac-final-5. The top's router finished clean with 84 of 85 trunk nets drawn; its rule check counts 2 segments below the trunk layers, both on the one net left to the router (`clock_pad_102_net`). The routed top missed setup at SS by 27.3 ps at the `u_cmac` clock gate's enable, whose clock arrives 204 ps before the launching register's; its ECO stage brought that to -8.8 ps and closed hold with three delay cells, rerouting 14 nets. Commit f8a5fbe, after this build, keeps a net's own trunk cuts apart (no close pair left on trials on both trees) and is not yet in the layouts. **Neither level is signed off**; the sign-off figures of this build, flat timing and flat clock are recorded in [runs/signoff_run.rst](runs/signoff_run.rst) as far as they have run. Open items stand in `signoff/pending`, each with its figure.
+Both levels were rebuilt from an empty `build/` in one `make -j2 signoff RECORD=1` at b590a9d (dac-final-6 and top-final-6, [runs/clock_trunk.rst](runs/clock_trunk.rst)). The partition's rule check counts zero on all three rules; its router finished clean, and its sign-off routing check finds 2 cut-spacing misses on the drawn trunk (two V5 cuts of one net 48 nm apart), against 15 on dac-final-5. The top's router finished clean with 84 of 85 trunk nets drawn; its rule check counts 2 segments below the trunk layers, both on the one net left to the router (`clock_pad_102_net`). The routed top missed setup at SS by 27.3 ps at the `u_cmac` clock gate's enable, whose clock arrives 204 ps before the launching register's; its ECO stage brought that to -8.8 ps and closed hold with three delay cells, rerouting 14 nets. Commit f8a5fbe, after this build, keeps a net's own trunk cuts apart (no close pair left on trials on both trees) and is not yet in the layouts. **Neither level is signed off.** The partition's sign-off passed 27 checks, DRC, LVS, timing and IR among them, and ended SIGNOFF FAIL on its routing row and a pending row that the recorded run made stale (since removed). The top's ended SIGNOFF FAIL on routing and DRC (all on the drawn trunk), setup (-8.8 ps), slew (the scan enable of the trim clock gates) and fanout, and on the partition's verdict. The figures, causes and the own checks of this build are in [runs/signoff_run.rst](runs/signoff_run.rst). Open items stand in `signoff/pending`, each with its figure.
 
 ## Targets and results
 
@@ -16,8 +16,8 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.8 ps (dac-final-6, sign-off `slack` on its final layout); `zcal_top` -8.8 ps at the `u_cmac` clock gate's enable after its ECO stage on the stage's extraction (top-final-6, open); +23.1 ps and the flat design +23.1 ps on the previous pair (top-final-5) | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.3 ps after its ECO stage (dac-final-6, sign-off `slack`). On the previous pair (top-final-5): `zcal_top` +2.9 ps at FF, flat design -6.4 ps at FF and -3.3 ps at SS from `u_dac3` into the top (open) | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.8 ps (dac-final-6, sign-off `slack` on its final layout); `zcal_top` -8.8 ps at the `u_cmac` clock gate's enable (top-final-6, sign-off, open); +23.1 ps and the flat design +23.1 ps on the previous pair (top-final-5) | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.3 ps after its ECO stage (dac-final-6), `zcal_top` +8.3 ps (top-final-6), sign-off. On the previous pair (top-final-5): `zcal_top` +2.9 ps at FF, flat design -6.4 ps at FF and -3.3 ps at SS from `u_dac3` into the top (open) | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7%, `zcal_top` 98.7% and 97.4% | sign-off |
@@ -30,7 +30,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | skew across all flops of the flat design | at most 100 ps | 79.1 ps at SS, 82.5 ps at FF on top-final-5; `zcal_dac` alone 56.1 ps at SS and 37.0 ps at FF (dac-final-5, against 34.9 ps before) | `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-5), `zcal_top` 1.35% VDD, 1.41% VSS (top-final-5) | sign-off |
 | manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-6). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 2, both on the one undrawn trunk net (top-final-6 routed, open) | `scripts/check_rules.py` |
-| DRC and LVS | kit decks | `zcal_dac`: the sign-off routing check finds 2 V5 cut-spacing misses on the drawn trunk (dac-final-6, open; 15 on dac-final-5); DRC and LVS of dac-final-6 in [runs/signoff_run.rst](runs/signoff_run.rst); `zcal_top` clean on top-final-5 | sign-off |
+| DRC and LVS | kit decks | `zcal_dac`: DRC and LVS clean, the sign-off routing check finds 2 V5 cut-spacing misses on the drawn trunk (dac-final-6, open; 15 on dac-final-5). `zcal_top`: LVS clean, the deck finds 7 cut-spacing markers and the routing check 26 violations, all on the drawn trunk (top-final-6, open; [runs/signoff_run.rst](runs/signoff_run.rst)) | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
