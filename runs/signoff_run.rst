@@ -137,3 +137,48 @@ passed. What failed, and its cause as far as it is known:
   edge; one M7 short of ``clknet_0_u_multiplier.gated_clk`` with blockages.
   None of the last three is understood yet.
 * Levels: the partition's report read FAIL, from its stale pending row.
+
+Own checks
+----------
+
+``scripts/signoff.sh`` in the same ``make``: the floorplan checks of both
+levels, the partition's rule check, the two bad trunk cases, the four-state
+reset check and the partition's scan shift passed; the top's rule check
+failed (2 segments on ``clock_pad_102_net``, `Clock trunk drawn by script
+<clock_trunk.rst>`_). The top's scan shift simulation was still running at
+this record's commit; flat timing and the flat clock check were run beside it
+with the same scripts on the same layouts (``scripts/flat_timing.sh`` on 4
+threads, ``scripts/check_clock.tcl`` with ``FLAT=1``):
+
+.. code-block:: text
+
+   flat_timing: SS func    FAIL setup -8.8 ps (the u_cmac clock gate)   PASS hold +22.4 ps
+   flat_timing: SS shift   PASS setup +361.4 ps                         PASS hold +22.4 ps
+   flat_timing: FF func    PASS setup +214.3 ps                         PASS hold +0.3 ps
+   flat_timing: FF shift   PASS setup +580.1 ps                         PASS hold +0.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat clock
+     - SS
+     - FF
+   * - insertion delay (at most 600 ps)
+     - 548.2 ps (569.5 on top-final-5)
+     - 340.7 ps
+   * - skew over all flops (at most 100 ps)
+     - 81.4 ps (79.1)
+     - 45.2 ps (82.5)
+   * - partition ``clk`` pins
+     - 246.8 to 247.2 ps
+     - 169.2 to 169.6 ps
+   * - registers inside one partition
+     - 467.5 to 522.0 ps, spread 53.9 ps (35 ps planned)
+     - not read
+   * - top registers against the partitions', mean
+     - 506.4 against 482.6 ps (23.7 ps, budget 35)
+     - 316.8 against 310.7 ps (6.0 ps)
+
+Flat hold, which missed by 6.4 ps at FF on top-final-5, passes at both
+corners; flat setup misses only on the clock gate path that sign-off also
+fails.

@@ -16,8 +16,8 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.8 ps (dac-final-6, sign-off `slack` on its final layout); `zcal_top` -8.8 ps at the `u_cmac` clock gate's enable (top-final-6, sign-off, open); +23.1 ps and the flat design +23.1 ps on the previous pair (top-final-5) | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.3 ps after its ECO stage (dac-final-6), `zcal_top` +8.3 ps (top-final-6), sign-off. On the previous pair (top-final-5): `zcal_top` +2.9 ps at FF, flat design -6.4 ps at FF and -3.3 ps at SS from `u_dac3` into the top (open) | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.8 ps (dac-final-6, sign-off `slack` on its final layout); `zcal_top` and the flat design -8.8 ps at the `u_cmac` clock gate's enable (top-final-6, open) | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.3 ps after its ECO stage (dac-final-6), `zcal_top` +8.3 ps (top-final-6), sign-off; flat design +0.3 ps at FF and +22.4 ps at SS in both modes (top-final-6; -6.4 ps at FF on top-final-5) | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7%, `zcal_top` 98.7% and 97.4% | sign-off |
@@ -26,8 +26,8 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | SLVT share per level | at most 32% | 12.2% (`zcal_dac`, dac-final-5), 9.3% (`zcal_top`, top-final-4; top-final-5 has eight more) | `scripts/check_floorplan.tcl` |
 | partition utilization | starts at 54% | 54.1% at the floorplan, 59.5% with padding in the final layout (dac-final-5) | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay, any flop of the flat design | at most 600 ps | 569.5 ps at SS; partitions' registers 494 to 568 ps, the top's 490 to 570 ps | `scripts/check_clock.tcl` (flat), top-final-5 |
-| skew across all flops of the flat design | at most 100 ps | 79.1 ps at SS, 82.5 ps at FF on top-final-5; `zcal_dac` alone 56.1 ps at SS and 37.0 ps at FF (dac-final-5, against 34.9 ps before) | `scripts/check_clock.tcl` |
+| insertion delay, any flop of the flat design | at most 600 ps | 548.2 ps at SS, 340.7 ps at FF; partition `clk` pins within 0.5 ps | `scripts/check_clock.tcl` (flat), top-final-6 |
+| skew across all flops of the flat design | at most 100 ps | 81.4 ps at SS, 45.2 ps at FF (top-final-6); inside one partition 53.9 ps at SS against the plan's 35 ps | `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-5), `zcal_top` 1.35% VDD, 1.41% VSS (top-final-5) | sign-off |
 | manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-6). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 2, both on the one undrawn trunk net (top-final-6 routed, open) | `scripts/check_rules.py` |
 | DRC and LVS | kit decks | `zcal_dac`: DRC and LVS clean, the sign-off routing check finds 2 V5 cut-spacing misses on the drawn trunk (dac-final-6, open; 15 on dac-final-5). `zcal_top`: LVS clean, the deck finds 7 cut-spacing markers and the routing check 26 violations, all on the drawn trunk (top-final-6, open; [runs/signoff_run.rst](runs/signoff_run.rst)) | sign-off |
