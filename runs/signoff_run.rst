@@ -145,10 +145,12 @@ Own checks
 levels, the partition's rule check, the two bad trunk cases, the four-state
 reset check and the partition's scan shift passed; the top's rule check
 failed (2 segments on ``clock_pad_102_net``, `Clock trunk drawn by script
-<clock_trunk.rst>`_). The top's scan shift simulation was still running at
-this record's commit; flat timing and the flat clock check were run beside it
-with the same scripts on the same layouts (``scripts/flat_timing.sh`` on 4
-threads, ``scripts/check_clock.tcl`` with ``FLAT=1``):
+<clock_trunk.rst>`_). The top's scan shift passed through all 19 chains
+(``19 passed, 0 failed``), the bad flat-timing input failed as it must, and
+flat timing failed on the one setup path below. The figures below are from
+runs of the same scripts on the same layouts beside the step
+(``scripts/flat_timing.sh`` on 4 threads, ``scripts/check_clock.tcl`` with
+``FLAT=1``), which the step's own runs repeated:
 
 .. code-block:: text
 
