@@ -6,7 +6,9 @@ run it::
 
     make -j2 signoff RECORD=1
 
-Started 04:36:49 UTC on 2026-12-21, on this machine (15 cores, 48 GiB), with
+The whole command took 21,174 s (5 h 53 min) and ended with make's error on
+the sign-off step: ``13 passed, 4 failed`` (the two sign-off runs, the top's
+rule check and flat timing). Started 04:36:49 UTC on 2026-12-21, on this machine (15 cores, 48 GiB), with
 the Makefile's thread counts (partition 6, top 10, sign-off and checks 10).
 Two scratch runs shared the machine until 05:45 (a route stage of the
 previous top tree and a hold-buffer ECO trial; the ECO trial was killed by
