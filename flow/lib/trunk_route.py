@@ -35,6 +35,13 @@ CLEARANCE = {"M1": 20, "M2": 25, "M3": 25, "M4": 40, "M5": 40, "M6": 45, "M7": 4
 # Drawn trunk wires keep their neighbouring tracks empty when longer than this, in dbu
 SPACING = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
 QUIET_LENGTH = 1000
+# Spacing to a shape wider than the layer's minimum width, in dbu: the tech LEF's spacing tables on M4 to M7
+# (0.072 um beside a width above the minimum, at any parallel run). A partition's obstruction, which covers
+# its whole outline on every layer it uses, is such a shape. It is kept on the trunk layers, where buses and
+# risers run beside the partitions; on the layer of a partition's pins, a drop meets the obstruction only at
+# the pin it lands on.
+WIDE_SPACING = {layer: 72 for layer in TRUNK}
+MIN_WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
 # Room between via cuts on the trunk layers, centre to centre, in dbu
 CUT_ROOM = 100
 # Shapes shorter than this are via pads and patches, which a trunk wire may pass
@@ -70,7 +77,8 @@ class Shapes:
     def clash(self, layer, box, owner, margin, wires_only=False):
         """Whether a foreign shape comes nearer than margin, or than the layer's spacing for a blockage.
         With wires_only, only signal and clock wires longer than a via pad count."""
-        grown = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+        reach = max(margin, WIDE_SPACING.get(layer, 0))
+        grown = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
         for key in self.keys(layer, grown):
             for other, other_owner, wire in self.bins.get(key, ()):
                 if owner is not None and other_owner == owner:
@@ -78,6 +86,9 @@ class Shapes:
                 if wires_only and (wire is not True or max(other[2] - other[0], other[3] - other[1]) < PAD_LENGTH):
                     continue
                 room = min(margin, SPACING[layer]) if wire is False else margin
+                if margin > 0 and layer in WIDE_SPACING \
+                        and min(other[2] - other[0], other[3] - other[1]) > MIN_WIDTH[layer]:
+                    room = max(room, WIDE_SPACING[layer])
                 if other[0] < box[2] + room and other[2] > box[0] - room and other[1] < box[3] + room \
                         and other[3] > box[1] - room:
                     return True
@@ -352,7 +363,8 @@ def main():
             if start >= stop:
                 continue
             upper = ORDER[start + 1]
-            # First via inside the pin, or within one pitch of a macro pin's edge
+            # First via inside the pin, or within three pitches of a macro pin's edge, so that the via's pad
+            # on the next layer can keep the wide spacing from a block's obstruction beside the pin
             points = []
             if pin_layer == "M1":
                 if rect[3] - rect[1] <= rect[2] - rect[0]:
@@ -362,7 +374,7 @@ def main():
                     if rect[1] + 11 <= y <= rect[3] - 11:
                         points.append((x, y, 0))
             else:
-                reach = pitch[pin_layer]
+                reach = 3 * pitch[pin_layer]
                 if horizontal[pin_layer]:
                     y = (rect[1] + rect[3]) // 2
                     for x in tracks[upper]:
@@ -443,7 +455,19 @@ def main():
                 return False
         return True
 
-    def block_neighbours(layer, low, high, position):
+    # A net's quiet tracks are blocked once all its own shapes are recorded, so that no blockage lands
+    # on a track that one of its other risers or runs takes
+    held_neighbours = []
+
+    def block_neighbours(*args):
+        held_neighbours.append(args)
+
+    def flush_neighbours():
+        for args in held_neighbours:
+            block_neighbours_now(*args)
+        held_neighbours.clear()
+
+    def block_neighbours_now(layer, low, high, position):
         nonlocal obstructions
         if not quiet_tracks[0]:
             return
@@ -661,6 +685,7 @@ def main():
                     junction_vias.append((real(riser_u, bus_v), riser_layer))
             pin_paths.append((plan["term"], steps))
             patches += plan["patches"]
+        flush_neighbours()
         encode(block, layers, name, bus_layer, bus_points, junction_vias, pin_paths, patches)
 
     # Reserve one pin drop for every pin of the trunk before any bus or riser is drawn, so that no long
@@ -1027,6 +1052,7 @@ def main():
                 steps = pin_steps(plan) + [("point", *plan["end"]), ("via", riser_layer)]
                 pin_paths.append((plan["term"], steps))
                 patches += plan["patches"]
+            flush_neighbours()
             encode(block, layers, name, riser_layer, bus_points, [], pin_paths, patches)
             length = high - low + sum(abs(plan["end"][0] - plan["top"][0]) + abs(plan["end"][1] - plan["top"][1])
                                       for plan in plans)
@@ -1153,6 +1179,7 @@ def main():
                     plan["bus_layer"] = bus_layer
                     pin_paths.append((plan["term"], pin_steps(plan) + [("point", *plan["end"]), ("via", riser_layer)]))
                     patches += plan["patches"]
+                flush_neighbours()
                 encode(block, layers, name, bus_layer, [real(u, lower_v) for u in lower_us], junction_vias,
                        pin_paths, patches, upper=(riser_layer, [real(upper_v, v) for v in upper_vs]))
                 length = (lower_us[-1] - lower_us[0]) + (upper_vs[-1] - upper_vs[0]) \
@@ -1297,7 +1324,15 @@ def encode(block, layers, name, bus_layer, bus_points, junction_vias, pin_paths,
             if point != last:
                 encoder.addPoint(*point)
                 last = point
+    # A path that ends in a via where another via of the net already stands (two pins running to one point
+    # of an upper bus) ends on the lower layer, since a second cut on the first would be a cut short
+    placed_vias = {(point, upper_layer) for point, upper_layer in junction_vias}
     for term, steps in pin_paths:
+        if len(steps) >= 2 and steps[-1][0] == "via" and steps[-2][0] == "point":
+            end = ((steps[-2][1], steps[-2][2]), steps[-1][1])
+            if end in placed_vias:
+                steps = steps[:-1]
+            placed_vias.add(end)
         layer, x, y = steps[0]
         encoder.newPath(layers[layer], "FIXED")
         encoder.addPoint(x, y)
