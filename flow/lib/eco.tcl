@@ -51,6 +51,23 @@ proc swap_flavours {paths pattern replacement} {
   return [llength [lsort -unique $swapped]]
 }
 
+# A clock gate whose enable misses setup takes the fastest flavour itself. Its clock comes from higher in
+# the tree than that of the registers behind it, which launch the enable's paths, so its faster clock to
+# output gains twice: those registers launch earlier, and the gate's own setup time is shorter. Every
+# flavour has the same footprint, so the drawn trunk at its pins stays as it is.
+set gates 0
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} continue
+  if {[regsub {^(.*_ASAP7_75t)_(L|R)$} [get_property $cell ref_name] {\1_SL} faster]} {
+    replace_cell $cell $faster
+    incr gates
+  }
+}
+puts "eco: $gates clock gates on setup misses given SLVT"
+
 # Give the cells on each setup miss at SS the fastest flavour, a round at a time
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]

@@ -26,9 +26,31 @@ check_trunk_gcell
 estimate_parasitics -global_routing
 report_stage route_global
 
-# Repair on global-route parasitics, rerouting only what changed
+# Repair on global-route parasitics, rerouting only what changed. Slew and capacitance are repaired with
+# the test controls free, as in placement: held constant by the mode's case analysis, their nets are left
+# alone, and the test enable reaches the clock gates across the whole level over one net. The trunk stage
+# marks the clock gates and the hardened blocks dont_touch, and the resizer puts no buffer in front of
+# such a pin (RSZ-3006), so the marks are lifted for this repair only. It cannot resize them through their
+# trunk nets, which stay dont_touch.
 global_route -start_incremental
+foreach port $test_controls {
+  unset_case_analysis [get_ports $port]
+}
+set lifted {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch] && ([[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]])} {
+    $inst setDoNotTouch 0
+    lappend lifted $inst
+  }
+}
 repair_design
+foreach inst $lifted {
+  $inst setDoNotTouch 1
+}
+puts "route: dont_touch lifted from [llength $lifted] clock gates and blocks for the slew repair"
+foreach port $test_controls {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 foreach port $test_controls {
   unset_case_analysis [get_ports $port]

@@ -87,35 +87,40 @@ proc leaf_nets {} {
   return $nets
 }
 
-# Split every clock net of a buffer with more sinks than the fanout limit, halving along its longer side
+# Split every clock net of a buffer with more sinks than the fanout limit, halving along its longer side,
+# until none is left over it. Returns the number of splits.
 set max_clock_fanout 20
-set splits 0
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [clock_net_driver $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
-    set sinks [clock_net_sinks $net]
-    if {[llength $sinks] <= $max_clock_fanout} continue
-    set points [lmap iterm $sinks {concat [sink_xy $iterm] [list $iterm]}]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set points [lsort -integer -index $axis $points]
-    set moved [lrange $points [expr {[llength $points] / 2}] end]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $moved {lindex $point 0}]] / [llength $moved]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $moved {lindex $point 1}]] / [llength $moved]}]
-    set inst [$driver getInst]
-    sibling_buffer clock_split [$inst getMaster] [input_net $inst] [lmap point $moved {lindex $point 2}] $x $y
-    puts [format "balance: %s split, %d of %d sinks to a new %s" [$net getName] [llength $moved] \
-      [llength $sinks] [[$inst getMaster] getName]]
-    incr splits
-    set changed 1
+proc split_fanout {} {
+  global block max_clock_fanout
+  set splits 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [clock_net_driver $net]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+      set sinks [clock_net_sinks $net]
+      if {[llength $sinks] <= $max_clock_fanout} continue
+      set points [lmap iterm $sinks {concat [sink_xy $iterm] [list $iterm]}]
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set points [lsort -integer -index $axis $points]
+      set moved [lrange $points [expr {[llength $points] / 2}] end]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $moved {lindex $point 0}]] / [llength $moved]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $moved {lindex $point 1}]] / [llength $moved]}]
+      set inst [$driver getInst]
+      sibling_buffer clock_split [$inst getMaster] [input_net $inst] [lmap point $moved {lindex $point 2}] $x $y
+      puts [format "balance: %s split, %d of %d sinks to a new %s" [$net getName] [llength $moved] \
+        [llength $sinks] [[$inst getMaster] getName]]
+      incr splits
+      set changed 1
+    }
   }
+  return $splits
 }
-puts "balance: $splits clock nets split for fanout"
+puts "balance: [split_fanout] clock nets split for fanout"
 
 # Give the sinks of a leaf that lie farther than the reach from its buffer buffers of their own, one
 # for each group of sinks within the reach of the farthest one left
@@ -154,6 +159,8 @@ foreach net [leaf_nets] {
   }
 }
 puts "balance: $reaches buffers added for reach"
+# A reach buffer hangs on its leaf's input net, which can take that net over the fanout limit
+puts "balance: [split_fanout] clock nets split for fanout after the reach buffers"
 
 # Mean late arrival at the register and memory clock pins of each leaf buffer of a clock, in ps
 proc leaf_arrivals {clock_name} {
