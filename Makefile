@@ -206,7 +206,7 @@ TOP := $(BUILD)/zcal_top
 
 # Write the partition's abstract and timing views from the final layout, one corner a session
 $(DAC_VIEWS) $(DAC_MODELS) &: $(DAC)/6_final.odb $(DAC)/6_final.spef flow/lib/views.tcl flow/constraints/zcal_dac_func.sdc \
-	flow/zcal_dac/setup.tcl
+	flow/zcal_dac/setup.tcl flow/zcal_dac/views.tcl
 	$(call run_stage,zcal_dac,7_views_SS,DESIGN=zcal_dac CORNER=SS $(OPENROAD_zcal_dac) flow/lib/views.tcl)
 	$(call run_stage,zcal_dac,7_views_FF,DESIGN=zcal_dac CORNER=FF $(OPENROAD_zcal_dac) flow/lib/views.tcl)
 	$(call run_stage,zcal_dac,7_views_TT,DESIGN=zcal_dac CORNER=TT $(OPENROAD_zcal_dac) flow/lib/views.tcl)

@@ -1,11 +1,11 @@
 # Clock slew and arrival at the partitions' clk pins in the routed top, against the slew that the
-# partition's timing views were written with (view_clock_slew in flow/zcal_dac/setup.tcl)
+# partition's timing views were written with (view_clock_slew in flow/zcal_dac/views.tcl)
 #
 # Usage: CORNER=SS sta -no_splash -exit scripts/partition_clock_slew.tcl (one corner a session).
 # Reads the top's final netlist and SPEF with the partition's view of that corner. Prints each pin's rise
 # and fall slew and rise arrival, the rise mean, and the view's slew; a missing input or pin fails.
 source flow/lib/kit.tcl
-source flow/zcal_dac/setup.tcl
+source flow/zcal_dac/views.tcl
 set corner $::env(CORNER)
 set dac_lib build/zcal_dac/zcal_dac_[string tolower $corner].lib
 set inputs [list build/zcal_top/6_final.v build/zcal_top/6_final.spef $dac_lib]

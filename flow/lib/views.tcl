@@ -1,6 +1,7 @@
 # Abstract and timing views of the routed partition, one corner a session
 
 source flow/lib/common.tcl
+source flow/$design/views.tcl
 set corner $::env(CORNER)
 
 # Read the final partition and its extracted parasitics at one corner

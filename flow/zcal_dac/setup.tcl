@@ -43,7 +43,3 @@ set place_density 0.60
 set correlator_density 0.85
 set place_repair_timing 1
 set port_register_inset 2.0
-
-# Views
-# Clock slew at the partitions' clk pins in the routed top, rise, mean of the four, in ps (top-final-5)
-set view_clock_slew {SS 84.6 FF 77.0 TT 78.5}
