@@ -296,3 +296,63 @@ The layouts of this build also hold seven pairs of one net's V6 cuts 64 nm
 apart in the top and the two V5 pairs above in the partition (found by a
 count of cut centres on ``4_trunk.odb``); f8a5fbe keeps a net's own cuts
 apart and leaves none on trials on both trees, but is not in this build.
+
+Geometry faults of top-final-6
+------------------------------
+
+The sign-off routing check of top-final-6 found three kinds of fault on the
+drawn trunk besides the close cut pairs, each traced to the drawing:
+
+* **M6 spacing to the partitions (15 markers).** ``clock_branch_west_net``,
+  ``clock_branch_east_net`` and ``clknet_3_3_0_clk_regs`` ran their M6 buses
+  on the track at y = 28.752 um, 32 nm below the partitions' south edge. The
+  partition's abstract covers its whole outline with an obstruction on every
+  layer up to M6, and the technology's spacing table asks 0.072 um beside a
+  shape wider than the minimum width. The drawing kept only the minimum
+  spacing (0.032 um) from every blockage. It now keeps 0.072 um on the trunk
+  layers from any shape wider than the minimum (a partition's obstruction, a
+  wide strap), and a drop to a block pin may put its first via up to three
+  pitches from the pin, so that a partition ``clk`` pin is reached from the
+  track at 28.688 um.
+* **M7 short with a blockage (1 marker).** ``clknet_0_u_multiplier.gated_clk``
+  has two risers on neighbouring M7 tracks (x = 42.000 and 42.064 um). The
+  first riser's quiet neighbouring tracks were blocked while the net was
+  recorded, before the second riser was added, so the second was drawn over
+  a blockage of its own net. A net's neighbouring tracks are now blocked once
+  all its shapes are recorded, and a track that the net itself takes gets no
+  blockage.
+* **Duplicate V6 cuts (3 markers, Cut Short).** Two pins of
+  ``clock_split_1_net`` on either side of its M7 bus ran on one M6 track to
+  the same point of the bus (y = 95.120, 108.560 and 140.048 um), and each run
+  ended in its own cut. A run that ends where the net already has a cut now
+  ends on M6 without another.
+
+A probe of the drawn wires (written out of the trunk stage's database as DEF,
+in a scratch folder, not part of the project's checks) counted on top-final-6's
+``4_trunk.odb`` and on a trunk drawn by the new script from the same clock
+tree (``4_cts.odb`` of top-final-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - top-final-6
+     - new drawing, same tree
+   * - cuts of one net at one point
+     - 3 (``clock_split_1_net``)
+     - 0
+   * - trunk wire over a blockage on its layer
+     - 1 (``clknet_0_u_multiplier.gated_clk``)
+     - 0
+   * - M6 trunk segments within 0.072 um of a partition
+     - 9
+     - 0
+   * - pairs of one net's V5 or V6 cuts under 0.1 um apart
+     - 7 on V6 (``4_trunk.odb``), 2 on V5 in the partition
+     - 0 and 0 (partition 0 and 0)
+   * - trunk nets drawn
+     - 84 of 85
+     - 84 of 85 (``clock_pad_102_net`` left to the router)
+
+The partition's drawing from its own clock tree came out with 49 of 49 nets
+and the same report as before.
