@@ -130,3 +130,35 @@ passes with +10.7 ps at FF and +29.0 ps at SS (the worst of the four
 partitions), since the top's flow holds those registers to 38 ps of hold
 uncertainty; the flat minima of the other groups are +43.5 ps (``cmd_*``) and
 +66.9 ps (``twd_*``) at FF.
+
+Where the late output arc comes from
+------------------------------------
+
+The views are written by OpenSTA's timing-model writer (``write_timing_model``).
+Its source, ``search/MakeTimingModel.cc`` in The-OpenROAD-Project/OpenSTA, was
+read for this record; nothing was run against it beyond the comparisons above:
+
+* The writer is built with ``min_max_`` set to ``MinMax::max()`` and never
+  changes it. ``findClkedOutputPaths`` gathers the late and the early arrival
+  of every clocked path at each output, and then makes the clock-to-output
+  arc from ``delays.value(output_rf, min_max_)``, the late one alone. The
+  early arrival is gathered and dropped.
+* ``saveSdc`` moves the constraints' derates aside before the paths are
+  searched, which agrees with the trial above in which the derates changed
+  nothing.
+* For the input checks, ``MakeEndTimingArcs::visit`` keeps the largest
+  margin over all paths for setup and for hold alike ("Always max margin,
+  even for min/hold checks"), so the input hold arcs are pessimistic, not
+  optimistic; the ``cmd_*`` and ``twd_*`` hold differences of either sign
+  come from the clock slew and the register each worst path ends at.
+
+A Liberty timing arc carries one delay table, so a view written this way
+cannot give the top both the late clock-to-output delay for setup and the
+early one for hold. The output arcs stay late by the difference between the
+longest and the shortest clocked path to each output, about 22 ps at FF and
+42 ps at SS on ``rsp_data[13]``. This is a limit of the model writer, not of
+the sign-off command; the 2 ps agreement is therefore not met, and is listed
+as open. The top's flow covers the difference with the 30 ps of hold
+uncertainty that ``apply_boundary_hold_margin`` adds on the registers that
+capture a partition output, and ``scripts/flat_timing.sh`` checks the same
+paths flat, without views.
