@@ -15,7 +15,7 @@ DAC_VIEWS := $(BUILD)/zcal_dac/zcal_dac.lef
 DAC_MODELS := $(foreach corner,ss ff tt,$(BUILD)/zcal_dac/zcal_dac_$(corner).lib)
 
 .DELETE_ON_ERROR:
-.PHONY: all place check signoff views rules-report FORCE \
+.PHONY: all place check signoff views views-build rules-report FORCE \
 	dac-synth dac-floorplan dac-place dac-scan dac-cts dac-trunk dac-route dac-eco dac-final dac-views dac-png dac-final-png \
 	dac-shift top-synth top-floorplan top-place top-png top-scan top-cts top-trunk top-route top-eco top-final top-final-png
 
@@ -47,13 +47,17 @@ dac-final-png: $(BUILD)/zcal_dac/6_final.png
 top-png: $(BUILD)/zcal_top/3_place.png
 
 # Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: dac-final dac-views dac-final-png top-final top-final-png
+# The hand-off views are written first, since sign-off holds the committed ones in views/ equal to them
+signoff: dac-final dac-views dac-final-png top-final top-final-png views-build
 	THREADS=$(THREADS) bash scripts/signoff.sh
 
-# Hand-off views of both levels, checked against each other and on a renamed pin
-PYTHON_EXE ?= python3
-views: dac-views dac-final top-final
+# Hand-off views of both levels in build/views/
+views-build: dac-views dac-final top-final
 	THREADS=4 bash scripts/handoff.sh
+
+# The same, checked against each other and on a renamed pin
+PYTHON_EXE ?= python3
+views: views-build
 	$(PYTHON_EXE) scripts/check_views.py
 	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/bad_lef_pin.sh
 
