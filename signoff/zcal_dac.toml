@@ -108,3 +108,12 @@ load_ff = 10
 top = "zcal_dac_tb"
 files = ["tb/zcal_dac_tb.sv"]
 plusargs = ["+test=results", "+test=back_to_back", "+test=errors", "+test=trims", "+test=slip", "+test=correlating", "+test=cancel"]
+
+# The committed abstract and timing views equal the ones the build writes
+[[rebuilt]]
+committed = "views/zcal_dac.lef"
+built = "build/zcal_dac/zcal_dac.lef"
+
+[[rebuilt]]
+committed = "views/zcal_dac_*.lib"
+built = "build/zcal_dac/zcal_dac_*.lib"
