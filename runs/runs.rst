@@ -280,6 +280,20 @@ count are not measured before routing.
      - 50,687
      - 75,613
      - `Clock trunk drawn by script <clock_trunk.rst>`_
+   * - dac-final-7
+     - ``zcal_dac``
+     - final layout with the trunk kept 72 nm from wide shapes and one cut
+       where two runs meet an upper bus, from an empty ``build/``
+       (``make -j2 signoff RECORD=1`` at ac75f80); detailed routing took
+       88 minutes on 6 threads (40 on dac-final-6)
+     - +10.7 (ECO stage, extracted)
+     - 0
+     - +0.9 (FF, ECO stage, extracted)
+     - 0
+     - 0 (router and the sign-off routing check)
+     - 36,790
+     - 11,768
+     - `Clock trunk drawn by script <clock_trunk.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four
