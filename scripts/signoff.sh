@@ -22,13 +22,11 @@ step() {
   echo "signoff: $name"
   "$@" > "$out/$name.log" 2>&1
   local status=$?
-  tail -n 3 "$out/$name.log" | sed 's/^/    /'
+  echo $status > "$out/$name.status"
+  tail -n 3 "$out/$name.log" | sed "s/^/    $name: /"
   if [ $status -eq 0 ]; then
-    passed=$((passed + 1))
     echo "signoff: PASS $name"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "signoff: FAIL $name"
   fi
 }
@@ -40,61 +38,77 @@ step_fails() {
   echo "signoff: $name (must fail)"
   "$@" > "$out/$name.log" 2>&1
   local status=$?
-  tail -n 2 "$out/$name.log" | sed 's/^/    /'
+  tail -n 2 "$out/$name.log" | sed "s/^/    $name: /"
   if [ $status -ne 0 ]; then
-    passed=$((passed + 1))
+    echo 0 > "$out/$name.status"
     echo "signoff: PASS $name failed as it must"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo 1 > "$out/$name.status"
     echo "signoff: FAIL $name passed a bad input"
   fi
 }
 
-# Sign-off command, partition first, since the top reads its views
-for level in zcal_dac zcal_top; do
-  step "signoff_$level" signoff run "signoff/$level.toml" -j "$threads" ${record[@]+"${record[@]}"}
+# The top's sign-off runs beside the partition's, which ends long before the top's levels check reads
+# its report; the own checks follow the partition's run on the remaining cores.
+side_threads="${SIDE_THREADS:-5}"
+step "signoff_zcal_top" signoff run signoff/zcal_top.toml -j "$threads" ${record[@]+"${record[@]}"} &
+top_job=$!
+
+(
+  step "signoff_zcal_dac" signoff run signoff/zcal_dac.toml -j "$side_threads" ${record[@]+"${record[@]}"}
+
+  # Floorplan, utilization, channels, pin sides and SLVT share of the final layouts
+  for level in zcal_dac zcal_top; do
+    step "floorplan_$level" env LEVEL=$level DB=build/$level/6_final.odb STITCHED=1 \
+      openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+  done
+
+  # Manufacturability rules on the routed layouts, with the stored trunk list in the log
+  for level in zcal_dac zcal_top; do
+    step "rules_$level" env LEVEL=$level DB=build/$level/6_final.odb ROUTED=1 \
+      openroad -python -exit scripts/check_rules.py --list
+  done
+
+  # Rule check on bad trunk inputs, each case checking the exit and the count itself
+  step rules_bad_trunk_jog env LEVEL=zcal_dac DB=build/zcal_dac/6_final.odb BAD_DB="$out/bad_trunk_jog.odb" \
+    openroad -python -exit -threads 1 tests/cases/bad_trunk_jog.py
+  step rules_bad_trunk_split env LEVEL=zcal_dac DB=build/zcal_dac/6_final.odb BAD_DB="$out/bad_trunk_split.odb" \
+    openroad -python -exit -threads 1 tests/cases/bad_trunk_split.py
+
+  # Four-state reset run on the RTL
+  step reset_xcheck scripts/reset_xcheck.sh
+
+  # Scan shift through every chain of each level's final netlist, the top with its partitions
+  step scan_shift_zcal_dac bash scripts/scan_shift.sh build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
+  step scan_shift_zcal_top bash scripts/scan_shift.sh build/zcal_top/6_final.v build/zcal_top/3_scan_chains.txt \
+    build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
+
+  # Flat timing of the whole design at SS and FF in both modes, then the same with one net's
+  # parasitics removed from the partition, which must fail
+  step flat_timing env THREADS="$side_threads" OUT="$out/flat_timing" bash scripts/flat_timing.sh
+  step flat_timing_bad_input bash tests/cases/bad_spef_net.sh build/zcal_dac/6_final.spef "$out/bad_net.spef"
+  step_fails flat_timing_bad env CORNER=SS MODE=func DAC_SPEF="$out/bad_net.spef" OUT="$out/flat_timing_bad" \
+    sta -no_splash -threads "$side_threads" -exit scripts/flat_timing.tcl
+
+  # Insertion delay and skew over every flop of the flat design, then with one partition's clock slowed
+  for corner in SS FF; do
+    step "flat_clock_$corner" env FLAT=1 CORNER=$corner sta -no_splash -threads "$side_threads" -exit scripts/check_clock.tcl
+  done
+  step_fails flat_clock_bad env FLAT=1 CORNER=SS SDC=tests/cases/bad_clock_branch.sdc \
+    sta -no_splash -threads "$side_threads" -exit scripts/check_clock.tcl
+)
+wait "$top_job"
+
+# Tally the steps, a step without a status counting as failed
+for log in "$out"/*.log; do
+  name=$(basename "$log" .log)
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
 done
-
-# Floorplan, utilization, channels, pin sides and SLVT share of the final layouts
-for level in zcal_dac zcal_top; do
-  step "floorplan_$level" env LEVEL=$level DB=build/$level/6_final.odb STITCHED=1 \
-    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
-done
-
-# Manufacturability rules on the routed layouts, with the stored trunk list in the log
-for level in zcal_dac zcal_top; do
-  step "rules_$level" env LEVEL=$level DB=build/$level/6_final.odb ROUTED=1 \
-    openroad -python -exit scripts/check_rules.py --list
-done
-
-# Rule check on bad trunk inputs, each case checking the exit and the count itself
-step rules_bad_trunk_jog env LEVEL=zcal_dac DB=build/zcal_dac/6_final.odb BAD_DB="$out/bad_trunk_jog.odb" \
-  openroad -python -exit -threads 1 tests/cases/bad_trunk_jog.py
-step rules_bad_trunk_split env LEVEL=zcal_dac DB=build/zcal_dac/6_final.odb BAD_DB="$out/bad_trunk_split.odb" \
-  openroad -python -exit -threads 1 tests/cases/bad_trunk_split.py
-
-# Four-state reset run on the RTL
-step reset_xcheck scripts/reset_xcheck.sh
-
-# Scan shift through every chain of each level's final netlist, the top with its partitions
-step scan_shift_zcal_dac bash scripts/scan_shift.sh build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
-step scan_shift_zcal_top bash scripts/scan_shift.sh build/zcal_top/6_final.v build/zcal_top/3_scan_chains.txt \
-  build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
-
-# Flat timing of the whole design at SS and FF in both modes, then the same with one net's
-# parasitics removed from the partition, which must fail
-step flat_timing env THREADS="$threads" OUT="$out/flat_timing" bash scripts/flat_timing.sh
-step flat_timing_bad_input bash tests/cases/bad_spef_net.sh build/zcal_dac/6_final.spef "$out/bad_net.spef"
-step_fails flat_timing_bad env CORNER=SS MODE=func DAC_SPEF="$out/bad_net.spef" OUT="$out/flat_timing_bad" \
-  sta -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
-
-# Insertion delay and skew over every flop of the flat design, then with one partition's clock slowed
-for corner in SS FF; do
-  step "flat_clock_$corner" env FLAT=1 CORNER=$corner sta -no_splash -threads "$threads" -exit scripts/check_clock.tcl
-done
-step_fails flat_clock_bad env FLAT=1 CORNER=SS SDC=tests/cases/bad_clock_branch.sdc \
-  sta -no_splash -threads "$threads" -exit scripts/check_clock.tcl
 
 echo "signoff: failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -54,7 +54,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan and rule checks, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants,coverage` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`.
 
-A plain `make signoff` builds both levels from the RTL to GDS, runs `signoff run` on `signoff/zcal_dac.toml` and then `signoff/zcal_top.toml`, and then the project's own checks (`scripts/signoff.sh`). Its default thread counts are those of the recorded runs (the partition's layout on 6 threads, the top's on 10, sign-off and checks on 10), because routing repeats exactly only at the same count. `make -j2 signoff` lets the top's synthesis run beside the partition.
+A plain `make signoff` builds both levels from the RTL to GDS, writes the hand-off views, and then runs `scripts/signoff.sh`: `signoff run` on `signoff/zcal_top.toml` on 10 threads, beside `signoff/zcal_dac.toml` on 5 threads followed by the project's own checks. Its default layout thread counts are those of the recorded runs (the partition on 6 threads, the top on 10), because routing repeats exactly only at the same count. `make -j2 signoff` lets the top's synthesis run beside the partition.
 
     make -j2 signoff RECORD=1
 
