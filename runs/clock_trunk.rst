@@ -356,3 +356,105 @@ tree (``4_cts.odb`` of top-final-6):
 
 The partition's drawing from its own clock tree came out with 49 of 49 nets
 and the same report as before.
+
+Rebuild with these fixes (dac-final-7, top-final-7)
+----------------------------------------------------
+
+``make -j2 signoff RECORD=1`` from an empty ``build/`` at ac75f80, which holds
+the three fixes above.
+
+The partition drew 49 of 49 trunk nets (trunk stage 128 s). Its router
+finished with no violation, and the sign-off routing check, which found 2 V5
+cut-spacing misses on dac-final-6, found none. ``scripts/check_rules.py`` on
+the routed layout:
+
+.. code-block:: text
+
+   count unlisted_long_clock_nets 0
+   info  49 trunk nets checked, 1419 segments and patches on M1, M2, M3, M4 examined
+   count trunk_segments_below_trunk_layers 0
+   info  22127 padded cells checked
+   count missing_padding 0
+   check_rules: PASS
+
+The partition's sign-off with the release bars then passed every check
+(``runs/zcal_dac_release_final7.txt``). Its detailed routing took 88 minutes
+on 6 threads, against 44 on dac-final-6, and the cause was not looked into.
+
+The top drew 79 of 80 trunk nets. The one left to the router is
+``clknet_0_u_cmac.gated_clk`` (5 pins, 95.9 um reach), for which the
+drawing found no free bus track near either of its candidate lines:
+
+.. code-block:: text
+
+   trunk_route: clknet_0_u_cmac.gated_clk: no free bus track on M7 near 63.948 um
+   trunk_route: clknet_0_u_cmac.gated_clk: no free bus track near 49.808 um
+   trunk_route: clknet_0_u_cmac.gated_clk: no L of buses found
+   trunk_route: 79 of 80 nets drawn, wrote build/zcal_top/4_trunk.odb
+
+The clock tree of this build differs from top-final-6's (80 trunk nets
+against 85, with the fanout split after the reach buffers), and every
+``clock_pad`` net of it is drawn, so the one undrawn net moved to another
+part of the tree rather than went away. Its segments will count in the rule
+check of the routed top.
+
+Why ``clknet_0_u_cmac.gated_clk`` found no bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The net's driver and four loads lie around ``u_dac0``'s southwest corner
+(the partition covers x 70.08 to 178.56 um and y 28.80 to 137.28 um, and its
+abstract blocks M5 and M6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - drop at x, y (um)
+   * - ``clkbuf_0_u_cmac.gated_clk/Y`` (driver)
+     - 63.948, 50.512
+   * - ``clkbuf_2_0__f_u_cmac.gated_clk/A``
+     - 44.796, 49.808
+   * - ``clkbuf_2_1__f_u_cmac.gated_clk/A``
+     - 34.812, 76.560
+   * - ``clkbuf_2_2__f_u_cmac.gated_clk/A``
+     - 71.244, 11.280
+   * - ``clkbuf_2_3__f_u_cmac.gated_clk/A``
+     - 80.940, 22.160
+
+Each pattern failed for its own reason. The M6 bus search takes the 600
+tracks nearest the pins' middle, y 30.6 to 68.9 um, all of them level with the
+partition, and a bus that reaches x 71.2 and 80.9 um ends on its blockage.
+On an M7 bus near the driver, each pin's straight M6 run is stopped by the
+drop of the other trunk net of the same buffer, less than 1 um away. The L of
+two buses is held near the driver and the farthest pin, and every corner that
+was free failed on ``clkbuf_2_3``'s run, which crosses the drops of
+``clknet_0_u_multiplier.gated_clk``.
+
+``flow/lib/trunk_route.py`` now tries a fourth pattern after the other three
+fail: the M6 bus on the rest of the tracks between the outermost pins. Nets
+drawn before never reach it, so their drawing cannot change. On this build's
+clock trees (``4_cts.odb`` of both levels, in a scratch folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nets drawn before
+     - nets drawn with the fourth pattern
+     - other report lines changed
+   * - ``zcal_top``
+     - 79 of 80
+     - 80 of 80
+     - none
+   * - ``zcal_dac``
+     - 49 of 49
+     - 49 of 49
+     - none (same report)
+
+The new line is ``clknet_0_u_cmac.gated_clk reach 95.9 pins 5 bus M6 at
+28.112 from 34.960 to 81.040 trunk_wire 161.41``, a bus 0.69 um below the
+partition with M7 risers of 6.0 to 48.4 um. The risers make the wire to
+``clkbuf_2_1`` about 99.8 um for a 55.2 um distance, and the skew between
+the four ``u_cmac`` quadrant buffers was not checked, nor were routing, DRC
+and the rule check run on this drawing. The change came after top-final-7's
+trunk stage and is not in that layout.

@@ -904,8 +904,10 @@ def main():
         terms += list(net.getBTerms())
         reserved[name] = [(term, [chosen[term_name(term)]] if term_name(term) in chosen else []) for term in terms]
 
-    def draw(name):
-        """Draw one net on the first bus track near its pins' middle that serves every pin."""
+    def draw(name, beyond=False):
+        """Draw one net on the first bus track near its pins' middle that serves every pin. With beyond, the
+        rest of the tracks between its outermost pins are tried instead. That serves pins on both sides of a
+        partition's corner, where every bus near the middle crosses the partition."""
         options = reserved[name]
         missing = [term for term, tops in options if not tops]
         if missing:
@@ -913,7 +915,12 @@ def main():
             return None
         across = sorted(frame(*tops[0][3])[1] for _, tops in options)
         middle = across[len(across) // 2]
-        for bus_y in near_tracks(bus_layer, middle, 40 * units)[:600]:
+        bus_tracks = near_tracks(bus_layer, middle, 40 * units)[:600]
+        if beyond:
+            nearest = set(bus_tracks)
+            bus_tracks = [track for track in near_tracks(bus_layer, middle, max(middle - across[0], across[-1] - middle))
+                          if across[0] <= track <= across[-1] and track not in nearest]
+        for bus_y in bus_tracks:
             plans = []
             taken = []
             for term, tops in options:
@@ -940,7 +947,11 @@ def main():
                         why = defaultdict(int)
                         plan_route(name, tops[0], bus_y, why)
                         print(f"  bus {bus_y}: {term_name(term)} at {tops[0][3]}: {dict(why)}", flush=True)
-        print(f"trunk_route: {name}: no free bus track near {middle / units:.3f} um", flush=True)
+        if beyond:
+            print(f"trunk_route: {name}: no free bus track from {across[0] / units:.3f} to {across[-1] / units:.3f} um",
+                  flush=True)
+        else:
+            print(f"trunk_route: {name}: no free bus track near {middle / units:.3f} um", flush=True)
         return None
 
     alternatives = {}
@@ -1208,7 +1219,8 @@ def main():
         for name in pending:
             started = time.time()
             drawn = None
-            for mode in (("lower", "upper", "l") if lower_first(name) else ("upper", "lower", "l")):
+            # A bus far from the pins' middle is the last resort
+            for mode in (("lower", "upper", "l", "span") if lower_first(name) else ("upper", "lower", "l", "span")):
                 if mode == "l":
                     drawn = draw_l(name)
                     if drawn is not None:
@@ -1222,7 +1234,7 @@ def main():
                         layer = riser_layer
                         break
                 else:
-                    drawn = draw(name)
+                    drawn = draw(name, beyond=mode == "span")
                     if drawn is not None:
                         bus_v, low, high, plans = drawn
                         length = high - low + sum(abs(plan["riser"][2] - plan["riser"][1])
