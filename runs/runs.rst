@@ -285,7 +285,7 @@ count are not measured before routing.
      - final layout with the trunk kept 72 nm from wide shapes and one cut
        where two runs meet an upper bus, from an empty ``build/``
        (``make -j2 signoff RECORD=1`` at ac75f80); detailed routing took
-       88 minutes on 6 threads (40 on dac-final-6)
+       88 minutes on 6 threads (44 on dac-final-6)
      - +10.7 (ECO stage, extracted)
      - 0
      - +0.9 (FF, ECO stage, extracted)
@@ -293,7 +293,20 @@ count are not measured before routing.
      - 0 (router and the sign-off routing check)
      - 36,790
      - 11,768
-     - `Clock trunk drawn by script <clock_trunk.rst>`_
+     - `Rebuild with the closure fixes <rebuild_final7.rst>`_
+   * - top-route-7
+     - ``zcal_top``
+     - detailed routing on dac-final-7 with 79 of 80 trunk nets drawn, the
+       same run; stopped in the second router iteration to draw the last
+       net (79b3eef)
+     - +3.5 (global route, after repair)
+     -
+     - +19.4 (global route)
+     - 0
+     - 7,621 at a third of the second iteration
+     - 50,674
+     -
+     - `Rebuild with the closure fixes <rebuild_final7.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

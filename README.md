@@ -2,13 +2,15 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_dac, dac-final-6](runs/images/zcal_dac_final.png)
+![Final zcal_dac, dac-final-7](runs/images/zcal_dac_final.png)
 
 ![Final zcal_top, top-final-6](runs/images/zcal_top_final.png)
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). Each drop meets its pin inside a global routing cell that holds one of the pin's access points, which ended the detailed router's stop on the top (DRT-1231). The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-Both levels were rebuilt from an empty `build/` in one `make -j2 signoff RECORD=1` at b590a9d (dac-final-6 and top-final-6, [runs/clock_trunk.rst](runs/clock_trunk.rst)). The partition's rule check counts zero on all three rules; its router finished clean, and its sign-off routing check finds 2 cut-spacing misses on the drawn trunk (two V5 cuts of one net 48 nm apart), against 15 on dac-final-5. The top's router finished clean with 84 of 85 trunk nets drawn; its rule check counts 2 segments below the trunk layers, both on the one net left to the router (`clock_pad_102_net`). The routed top missed setup at SS by 27.3 ps at the `u_cmac` clock gate's enable, whose clock arrives 204 ps before the launching register's; its ECO stage brought that to -8.8 ps and closed hold with three delay cells, rerouting 14 nets. Commit f8a5fbe, after this build, keeps a net's own trunk cuts apart (no close pair left on trials on both trees) and is not yet in the layouts. **Neither level is signed off.** The partition's sign-off passed 27 checks, DRC, LVS, timing and IR among them, and ended SIGNOFF FAIL on its routing row and a pending row that the recorded run made stale (since removed). The top's ended SIGNOFF FAIL on routing and DRC (all on the drawn trunk), setup (-8.8 ps), slew (the scan enable of the trim clock gates) and fanout, and on the partition's verdict. The figures, causes and the own checks of this build are in [runs/signoff_run.rst](runs/signoff_run.rst). Open items stand in `signoff/pending`, each with its figure.
+**`zcal_dac` is signed off.** dac-final-7, rebuilt from an empty `build/` by `make -j2 signoff RECORD=1` at ac75f80, gives SIGNOFF PASS with the release bars and its committed views (`signoff run signoff/zcal_dac.toml --release`, [runs/zcal_dac_release_final7.txt](runs/zcal_dac_release_final7.txt)). Its router and the sign-off routing check find no violation, and its rule check counts zero on all three rules.
+
+**`zcal_top` is not signed off.** Its latest complete layout is top-final-6 (b590a9d), whose sign-off failed on the drawn trunk's routing and DRC, setup (-8.8 ps at the `u_cmac` clock gate's enable), the slew of the trim gates' scan enable, one clock fanout, and the partition's verdict ([runs/signoff_run.rst](runs/signoff_run.rst)). ac75f80 holds a fix for each of these, and its partition is signed off, but the top's rebuild on it was not complete: it drew 79 of 80 trunk nets, and its detailed routing was stopped so that 79b3eef could draw the last one ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)). The stages ran at about half the speed of the earlier rebuild. Open items stand in `signoff/pending` with their figures from top-final-6.
 
 ## Targets and results
 
@@ -16,21 +18,21 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.8 ps (dac-final-6, sign-off `slack` on its final layout); `zcal_top` and the flat design -8.8 ps at the `u_cmac` clock gate's enable (top-final-6, open) | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.3 ps after its ECO stage (dac-final-6), `zcal_top` +8.3 ps (top-final-6), sign-off; flat design +0.3 ps at FF and +22.4 ps at SS in both modes (top-final-6; -6.4 ps at FF on top-final-5) | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.7 ps (dac-final-7); `zcal_top` and the flat design -8.8 ps at the `u_cmac` clock gate's enable (top-final-6, open) | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.9 ps (dac-final-7), `zcal_top` +8.3 ps (top-final-6), sign-off; flat design +0.3 ps at FF and +22.4 ps at SS in both modes (top-final-6; -6.4 ps at FF on top-final-5) | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
-| RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.7%, `zcal_top` 98.7% and 97.4% | sign-off |
-| mutants caught | 85%, 70% in control logic | `zcal_dac` 96.7% and 90% (main bench alone 86.7% and 85%), `zcal_top` 83.3% and 85% (open) | sign-off; [runs/mutants.rst](runs/mutants.rst) |
+| RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.0% (dac-final-7 release run), `zcal_top` 98.7% and 97.4% (top-final-6) | sign-off |
+| mutants caught | 85%, 70% in control logic | `zcal_dac` 86.7% and 85% on its main bench alone (dac-final-7 release run), `zcal_top` 83.3% and 85% (open) | sign-off; [runs/mutants.rst](runs/mutants.rst) |
 | cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`); 136,318 cells in all levels | sign-off, top-final-5 |
-| SLVT share per level | at most 32% | 12.2% (`zcal_dac`, dac-final-5), 9.3% (`zcal_top`, top-final-4; top-final-5 has eight more) | `scripts/check_floorplan.tcl` |
-| partition utilization | starts at 54% | 54.1% at the floorplan, 59.5% with padding in the final layout (dac-final-5) | `scripts/check_floorplan.tcl` |
+| SLVT share per level | at most 32% | 12.2% (`zcal_dac`, dac-final-7), 9.3% (`zcal_top`, top-final-4; top-final-5 has eight more) | `scripts/check_floorplan.tcl` |
+| partition utilization | starts at 54% | 54.1% at the floorplan, 59.5% with padding in the final layout (dac-final-7) | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
 | insertion delay, any flop of the flat design | at most 600 ps | 548.2 ps at SS, 340.7 ps at FF; partition `clk` pins within 0.5 ps | `scripts/check_clock.tcl` (flat), top-final-6 |
 | skew across all flops of the flat design | at most 100 ps | 81.4 ps at SS, 45.2 ps at FF (top-final-6); inside one partition 53.9 ps at SS against the plan's 35 ps | `scripts/check_clock.tcl` |
-| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-5), `zcal_top` 1.35% VDD, 1.41% VSS (top-final-5) | sign-off |
-| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-6). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 2, both on the one undrawn trunk net (top-final-6 routed, open) | `scripts/check_rules.py` |
-| DRC and LVS | kit decks | `zcal_dac`: DRC and LVS clean, the sign-off routing check finds 2 V5 cut-spacing misses on the drawn trunk (dac-final-6, open; 15 on dac-final-5). `zcal_top`: LVS clean, the deck finds 7 cut-spacing markers and the routing check 26 violations, all on the drawn trunk (top-final-6, open; [runs/signoff_run.rst](runs/signoff_run.rst)) | sign-off |
+| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-7), `zcal_top` 1.35% VDD, 1.41% VSS (top-final-5) | sign-off |
+| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-7). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 2, both on the one undrawn trunk net (top-final-6 routed, open) | `scripts/check_rules.py` |
+| DRC and LVS | kit decks | `zcal_dac`: DRC, LVS and the sign-off routing check clean (dac-final-7; 2 V5 cut-spacing misses on dac-final-6). `zcal_top`: LVS clean, the deck finds 7 cut-spacing markers and the routing check 26 violations, all on the drawn trunk (top-final-6, open; [runs/signoff_run.rst](runs/signoff_run.rst)) | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
@@ -65,7 +67,7 @@ The stages can also be run one by one, with outputs in `build/zcal_dac/` and `bu
 
 `dac-trunk` and `top-trunk` classify the clock trunk after the tree and draw it as fixed wires (`flow/lib/trunk_route.py`, report in `build/LEVEL/reports/trunk.txt`). `top-eco` swaps cell flavours on the routed top to close setup and slew (`flow/zcal_top/eco.tcl`), and the top's final layout is built from its result. With `RECORD=1`, `make signoff` also writes the sign-off figures to `runs/signoff.csv`, which `signoff run --record` keeps for later runs to be compared with.
 
-In this pass the partition took 50 minutes from an empty `build/` on 6 threads (routing 40 of them, clock tree 2, trunk 11 s, ECO 1.3), and the top on 10 threads reached routing after 25 minutes (clock tree 13.5, trunk 6.5). The partition's sign-off run took 28 minutes at `-j 5`.
+On the rebuild of b590a9d the partition took 51 minutes from an empty `build/` on 6 threads (routing 44 of them), the top 3 h 15 min more to the end of its ECO stage on 10 threads (routing 95 minutes, ECO 64), and the sign-off step about 100 minutes. On the slower machine of the ac75f80 rebuild every stage took 1.3 to 2.5 times as long ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)), and the partition's release sign-off took 47 minutes at `-j 4`.
 
 Two more targets read the final layouts:
 
