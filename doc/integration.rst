@@ -9,9 +9,10 @@ inner hierarchy. The ports and registers are specified in the Interface
 specification.
 
 Figures taken from the layout name the run that they come from, as listed in
-``runs/runs.rst``. The top is run top-final-5 and the partition run
-dac-final-4. These figures will change when the layout is rebuilt. The
-partition is signed off and the top is not yet. Its open items stand in
+``runs/runs.rst``. The top's figures are from run top-final-5, on partition
+run dac-final-4, and will change when the top is rebuilt. The partition's
+own figures are from dac-final-7, which is signed off. The top is not yet
+signed off. Its open items stand in
 ``signoff/pending``.
 
 Placement
@@ -279,7 +280,7 @@ the only flops outside the chains.
    * - 4N to 4N+3 (partition ``N``)
      - ``clk``
      - 997
-     - inside ``u_dacN`` (dac-final-4)
+     - inside ``u_dacN`` (dac-final-7)
    * - 16 and 17
      - ``clk``
      - 2,757 and 2,756
@@ -315,10 +316,10 @@ everything between your supply and the macro's bump points. Figures are at TT
      - limit
      - VDD
      - VSS
-   * - partition (dac-final-4)
+   * - partition (dac-final-7)
      - 1%
      - 0.78% (5.45 mV)
-     - 0.78% (5.44 mV)
+     - 0.78% (5.45 mV)
    * - top, from the bumps to the partitions' pins (top-final-5)
      - 2%
      - 1.35% (9.42 mV)
