@@ -135,3 +135,7 @@ it kept the partition, whose trunk stage gave a database equal byte for byte
 to the earlier one, and rebuilt the top from its trunk stage.
 
 The wall time of this rebuild is therefore not a from-empty figure.
+
+On the restart the top's trunk stage (1,316 s) drew 80 of 80 nets, with the
+same report as the trial of the fix on this tree, and its route stage began
+at 16:28.
