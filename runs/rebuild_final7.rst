@@ -138,4 +138,16 @@ The wall time of this rebuild is therefore not a from-empty figure.
 
 On the restart the top's trunk stage (1,316 s) drew 80 of 80 nets, with the
 same report as the trial of the fix on this tree, and its route stage began
-at 16:28.
+at 16:28. At global route, after its repair, setup was -5.5 ps at SS
+(``u_solver.state[2]_reg`` to ``u_solver.trim_current[4]_reg``, a path of
+mostly RVT and SLVT logic that the ECO stage's flavour swaps address) and hold
++16.1 ps, with no overflow:
+
+.. code-block:: text
+
+   stage route_global     wns   -119.2 ps  tns    -8671.0 ps  hold    -48.7 ps  cells   49980
+   route: dont_touch lifted from 7 clock gates and blocks for the slew repair
+   stage route_repaired   wns     -5.5 ps  tns      -16.2 ps  hold     16.1 ps  cells   50619
+
+Its detailed routing was in the first iteration (4,619 violations at 70%) at
+17:10, and it did not finish within this pass.

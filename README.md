@@ -10,7 +10,7 @@ The clock-trunk rule is the specification's: the trunk is every clock net that r
 
 **`zcal_dac` is signed off.** dac-final-7, rebuilt from an empty `build/` by `make -j2 signoff RECORD=1` at ac75f80, gives SIGNOFF PASS with the release bars and its committed views (`signoff run signoff/zcal_dac.toml --release`, [runs/zcal_dac_release_final7.txt](runs/zcal_dac_release_final7.txt)). Its router and the sign-off routing check find no violation, and its rule check counts zero on all three rules.
 
-**`zcal_top` is not signed off.** Its latest complete layout is top-final-6 (b590a9d), whose sign-off failed on the drawn trunk's routing and DRC, setup (-8.8 ps at the `u_cmac` clock gate's enable), the slew of the trim gates' scan enable, one clock fanout, and the partition's verdict ([runs/signoff_run.rst](runs/signoff_run.rst)). ac75f80 holds a fix for each of these, and its partition is signed off, but the top's rebuild on it was not complete: it drew 79 of 80 trunk nets, and its detailed routing was stopped so that 79b3eef could draw the last one ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)). The stages ran at about half the speed of the earlier rebuild. Open items stand in `signoff/pending` with their figures from top-final-6.
+**`zcal_top` is not signed off.** Its latest complete layout is top-final-6 (b590a9d), whose sign-off failed on the drawn trunk's routing and DRC, setup (-8.8 ps at the `u_cmac` clock gate's enable), the slew of the trim gates' scan enable, one clock fanout, and the partition's verdict ([runs/signoff_run.rst](runs/signoff_run.rst)). ac75f80 holds a fix for each of these, and its partition is signed off, but the top's rebuild on it was not complete: it drew 79 of 80 trunk nets, and its detailed routing was stopped so that 79b3eef could draw the last one. The top's restart on 79b3eef drew 80 of 80 trunk nets and reached global routing with setup -5.5 ps at SS (a `u_solver` path, before the ECO stage) and hold +16.1 ps; its detailed routing had not finished when this pass ended ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)). The stages ran at about half the speed of the earlier rebuild. Open items stand in `signoff/pending` with their figures from top-final-6.
 
 ## Targets and results
 
