@@ -88,7 +88,35 @@ if {[dict size $misses]} {
   }
   puts "eco_hold: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-  detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  # The detailed router can stop on a pin that it finds no access point for (DRT-1231), on a net that
+  # this stage did not touch. That net's wires are then removed as well and the router runs again, at most
+  # three times. A net of the drawn trunk is never removed: the stage fails instead. The error carries only
+  # the message number, so the pin's name is read from this stage's log.
+  set log $out/5_eco.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $droute_iterations \
+                   -verbose 1} message]} break
+    flush stdout
+    set pin ""
+    if {[file readable $log]} {
+      set handle [open $log]
+      foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+        set pin $name
+      }
+      close $handle
+    }
+    if {$attempt > 3 || $pin eq ""} {
+      error "eco_hold: detailed routing stopped ($message) on attempt $attempt"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net isDoNotTouch] || [$net isSpecial]} {
+      error "eco_hold: $pin has no access point and its net may not be routed again"
+    }
+    puts "eco_hold: $pin has no access point; the wires of [$net getName] are removed, attempt [expr {$attempt + 1}]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   filler_placement $filler_cells
   global_connect
   check_placement -verbose
