@@ -53,7 +53,7 @@ From ``build/LEVEL/runtime.txt`` (seconds), against the rebuild of b590a9d
    * - route
      - 5,258
      - 2,626
-     - stopped
+     - 14,560 (on the restart)
      - 5,727
    * - ECO
      - 124
@@ -149,5 +149,33 @@ mostly RVT and SLVT logic that the ECO stage's flavour swaps address) and hold
    route: dont_touch lifted from 7 clock gates and blocks for the slew repair
    stage route_repaired   wns     -5.5 ps  tns      -16.2 ps  hold     16.1 ps  cells   50619
 
-Its detailed routing was in the first iteration (4,619 violations at 70%) at
-17:10, and it did not finish within this pass.
+That detailed routing was stopped with the build in its second iteration.
+The same command was started once more on 84f4c19 at 17:58 the next day, and
+resumed at the top's route stage (every earlier stage's inputs unchanged). It
+repeated the global route and repair figures above to the tenth of a
+picosecond. Detailed routing began at 18:09 and ended with no violation after
+seven iterations, the route stage taking 14,560 s in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations at its end
+     - 10,710
+     - 1,011
+     - 511
+     - 31
+     - 7
+     - 7
+     - 0
+
+The first two iterations took about 55 and 90 minutes, most of the stage.
+Before, on the faster machine, the whole route stage of top-final-6 took
+5,727 s.
