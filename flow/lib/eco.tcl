@@ -54,7 +54,8 @@ proc swap_flavours {paths pattern replacement} {
 # A clock gate whose enable misses setup takes the fastest flavour itself. Its clock comes from higher in
 # the tree than that of the registers behind it, which launch the enable's paths, so its faster clock to
 # output gains twice: those registers launch earlier, and the gate's own setup time is shorter. Every
-# flavour has the same footprint, so the drawn trunk at its pins stays as it is.
+# flavour has the same footprint, so the drawn trunk at its pins stays as it is. The clock-tree stage
+# marks the gates dont_touch, so that mark is lifted for the swap alone and set again.
 set gates 0
 foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin] {
   set pin [get_property $path endpoint]
@@ -62,7 +63,11 @@ foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200
   set cell [get_cells -of_objects $pin]
   if {![string match ICG* [get_property $cell ref_name]]} continue
   if {[regsub {^(.*_ASAP7_75t)_(L|R)$} [get_property $cell ref_name] {\1_SL} faster]} {
+    set inst [sta::sta_to_db_inst $cell]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     replace_cell $cell $faster
+    $inst setDoNotTouch $held
     incr gates
   }
 }
