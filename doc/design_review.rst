@@ -290,3 +290,18 @@ before any fix.
      - exists: comparison of an input hold arc and the ``rsp_data[13]`` arc
        against flat timing at SS and FF in the top's run record, and flat
        timing at SS and FF in both modes
+   * - R25
+     - The pin-drop exemption cannot be met at a partition ``clk`` pin. The
+       pin is an M5 shape on the partition's south edge, under the
+       partition's M6 obstruction, and an M6 pad beside that obstruction
+       needs 0.072 um of spacing. The nearest usable M6 track is then
+       0.112 um from the pin, more than the one M5 pitch (0.048 um) that
+       R21 allows, and a drop within the pitch breaks the spacing rule
+       (found on the routed top, not in the plan's review).
+     - high
+     - Open. A partition ``clk`` pin on M6, reached by a V6 cut from an M7
+       trunk over the partition, which the partition leaves free, needs no
+       wire below the trunk. It changes the partition's pin and views and
+       needs a rebuild of both levels.
+     - planned: the rule check on the rebuilt top (it counts the four drops
+       on top-final-7)

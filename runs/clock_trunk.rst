@@ -456,5 +456,46 @@ The new line is ``clknet_0_u_cmac.gated_clk reach 95.9 pins 5 bus M6 at
 partition with M7 risers of 6.0 to 48.4 um. The risers make the wire to
 ``clkbuf_2_1`` about 99.8 um for a 55.2 um distance, and the skew between
 the four ``u_cmac`` quadrant buffers was not checked, nor were routing, DRC
-and the rule check run on this drawing. The change came after top-final-7's
-trunk stage and is not in that layout.
+and the rule check run on this drawing. The change came after the trunk stage of
+top-route-7, the stopped first attempt, and is in top-final-7, the restart.
+
+Drops at the partition ``clk`` pins (top-final-7)
+--------------------------------------------------
+
+``scripts/check_rules.py`` on top-final-7's routed database
+(``5_route.odb``) and on its trunk stage's database (``4_trunk.odb``) gives
+the same counts:
+
+.. code-block:: text
+
+   count reserved_track_wires 0
+   info  80 stored trunk nets, 989 clock nets with a sink
+   count unlisted_long_clock_nets 0
+   info  80 trunk nets checked, 2102 segments and patches on M1, M2, M3, M4, M5 examined
+   count trunk_segments_below_trunk_layers 4  e.g. clock_branch_east_net:M5:0.112um, clock_branch_east_net:M5:0.112um, clock_branch_west_net:M5:0.112um
+   count missing_padding 0
+   check_rules: FAIL
+
+The four segments are the drops to the four partition ``clk`` pins, one
+0.124 um M5 wire each from the V5 via at y = 28.688 um to the pin, of which
+0.112 um lies outside the pin (x = 135.036, 254.076, 373.116 and 492.156 um).
+The router left them as drawn.
+
+Cause: the partition's ``clk`` pin is an M5 shape on its south edge
+(y = 28.8 to 29.1 um), and its abstract covers the whole outline with an
+M6 obstruction. The drop's via pad on M6 must keep 0.072 um from that
+obstruction (the fix for top-final-6's 15 spacing markers above), so the
+nearest M6 track it may use is 28.688 um, two tracks below the edge. The
+M5 wire from there to the pin is 0.112 um, more than the one track pitch of
+M5 (0.048 um) that the rule exempts at a pin. On top-final-6 the buses ran on
+the track at 28.752 um, which kept the drop's M5 wire inside the exemption
+but put the bus 32 nm from the obstruction, and the sign-off routing check
+counted it. The kit's spacing table
+and the rule's exemption cannot both be met at an M5 pin under an M6
+obstruction: no drop from M6 reaches such a pin within one pitch of M5.
+
+The rule check keeps counting them as the specification defines it. The
+fix lies in the partition: a ``clk`` pin on M6 under a top trunk on M7, which
+the partition leaves free, makes the drop a single V6 cut. That moves the
+partition's pin, its own trunk and its views, so it needs a rebuild of both
+levels, which is not started. The four segments stand in ``signoff/pending``.
