@@ -179,3 +179,40 @@ seven iterations, the route stage taking 14,560 s in all:
 The first two iterations took about 55 and 90 minutes, most of the stage.
 Before, on the faster machine, the whole route stage of top-final-6 took
 5,727 s.
+
+The top's ECO stage then read the routed layout's extraction at -23.0 ps of
+setup at SS and -3.4 ps of hold at FF, and stopped at its first swap:
+
+.. code-block:: text
+
+   stage eco_routed       wns    -23.0 ps  tns      -44.5 ps  hold     -3.4 ps
+   [ERROR ODB-0368] Attempt to change master of dont_touch instance u_cmac.u_gate.u_cell
+
+The trunk stage marks every clock gate dont_touch (the route stage
+lifts the mark for its slew repair and sets it again), and the SLVT swap of
+clock gates on setup misses, added in ac75f80, did not lift it. The swap now
+lifts the mark for the one cell and sets it again (a scratch session on this
+layout's routed database swapped ``u_cmac.u_gate.u_cell`` from
+``ICGx1_ASAP7_75t_L`` to ``_SL`` and kept the mark). The partition's ECO
+stage ran again on the changed script and wrote a database equal to the
+earlier one, so its final layout and views stayed as they were. On the
+second start the top's ECO stage reported:
+
+.. code-block:: text
+
+   eco: 6 clock gates on setup misses given SLVT
+   eco: round 0, 22 cells on 4 setup paths given SLVT
+   eco: 1 buffers on 1 hold paths given RVT
+   eco: 1 launching registers of hold misses given RVT
+   eco: 6 drivers of 10 slew misses at SS given SLVT
+   eco_hold: 10 hold misses after the flavour swaps
+   eco_hold: round 0, 10 delay cells
+   eco_hold: 10 delay cells added, 0 misses left
+   eco_hold: 82 nets routed again
+
+Its detailed routing of the 82 nets runs over the whole layout: 362
+violations after the first iteration, which took about 40 minutes.
+
+The rule check on the routed top (``5_route.odb``) counts 4 trunk segments
+below M6, the drops to the four partition ``clk`` pins, and 0 on the other
+rules; see `Clock trunk drawn by script <clock_trunk.rst>`_.

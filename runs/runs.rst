@@ -307,6 +307,20 @@ count are not measured before routing.
      - 50,674
      -
      - `Rebuild with the closure fixes <rebuild_final7.rst>`_
+   * - top-final-7
+     - ``zcal_top``
+     - the same top restarted at 79b3eef with 80 of 80 trunk nets drawn,
+       routed; its ECO stage (84f4c19 and its dont_touch fix) had not ended
+       at this row's last change
+     - -5.5 (global route, after repair); -23.0 on the routed extraction
+       before the ECO stage
+     - -16.2 (global route); -44.5 (routed, before the ECO stage)
+     - +16.1 (global route); -3.4 (FF, routed, before the ECO stage)
+     - 0
+     - 0 (router, seven iterations)
+     - 50,619
+     - 75,613
+     - `Rebuild with the closure fixes <rebuild_final7.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

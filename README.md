@@ -10,7 +10,7 @@ The clock-trunk rule is the specification's: the trunk is every clock net that r
 
 **`zcal_dac` is signed off.** dac-final-7, rebuilt from an empty `build/` by `make -j2 signoff RECORD=1` at ac75f80, gives SIGNOFF PASS with the release bars and its committed views (`signoff run signoff/zcal_dac.toml --release`, [runs/zcal_dac_release_final7.txt](runs/zcal_dac_release_final7.txt)). Its router and the sign-off routing check find no violation, and its rule check counts zero on all three rules.
 
-**`zcal_top` is not signed off.** Its latest complete layout is top-final-6 (b590a9d), whose sign-off failed on the drawn trunk's routing and DRC, setup (-8.8 ps at the `u_cmac` clock gate's enable), the slew of the trim gates' scan enable, one clock fanout, and the partition's verdict ([runs/signoff_run.rst](runs/signoff_run.rst)). ac75f80 holds a fix for each of these, and its partition is signed off, but the top's rebuild on it was not complete: it drew 79 of 80 trunk nets, and its detailed routing was stopped so that 79b3eef could draw the last one. The top's restart on 79b3eef drew 80 of 80 trunk nets and reached global routing with setup -5.5 ps at SS (a `u_solver` path, before the ECO stage) and hold +16.1 ps; its detailed routing had not finished when this pass ended ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)). The stages ran at about half the speed of the earlier rebuild. Open items stand in `signoff/pending` with their figures from top-final-6.
+**`zcal_top` is not signed off.** Its latest complete layout is top-final-6 (b590a9d), whose sign-off failed on the drawn trunk's routing and DRC, setup (-8.8 ps at the `u_cmac` clock gate's enable), the slew of the trim gates' scan enable, one clock fanout, and the partition's verdict ([runs/signoff_run.rst](runs/signoff_run.rst)). Its rebuild on those fixes, top-final-7 (79b3eef, on the signed-off dac-final-7), drew 80 of 80 trunk nets and routed with no router violation (setup -5.5 ps and hold +16.1 ps at global route; -23.0 ps and -3.4 ps on the routed extraction before the ECO stage). Its ECO stage first stopped on a dont_touch clock gate, fixed in the ECO script, and its second run was still routing the 10 added hold cells when this was written, so the top's final layout, views and sign-off are not yet run ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)). The rule check on the routed top counts 4 trunk segments below M6: the drops to the four partition `clk` pins, which the spacing to the partition's M6 obstruction makes 0.112 um of M5 against the one-pitch exemption; the fix, an M6 `clk` pin on the partition, needs both levels rebuilt ([runs/clock_trunk.rst](runs/clock_trunk.rst)). Open items stand in `signoff/pending`, the top's with their top-final-6 figures where top-final-7 has none yet.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst
 | insertion delay, any flop of the flat design | at most 600 ps | 548.2 ps at SS, 340.7 ps at FF; partition `clk` pins within 0.5 ps | `scripts/check_clock.tcl` (flat), top-final-6 |
 | skew across all flops of the flat design | at most 100 ps | 81.4 ps at SS, 45.2 ps at FF (top-final-6); inside one partition 53.9 ps at SS against the plan's 35 ps | `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-7), `zcal_top` 1.35% VDD, 1.41% VSS (top-final-5) | sign-off |
-| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-7). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 2, both on the one undrawn trunk net (top-final-6 routed, open) | `scripts/check_rules.py` |
+| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-7). `zcal_top`: reserved tracks 0, padding 0, unlisted 0, trunk segments below M6 4, the drops to the four partition `clk` pins (top-final-7 routed, before its ECO stage, open; 2 on top-final-6, on its one undrawn trunk net) | `scripts/check_rules.py` |
 | DRC and LVS | kit decks | `zcal_dac`: DRC, LVS and the sign-off routing check clean (dac-final-7; 2 V5 cut-spacing misses on dac-final-6). `zcal_top`: LVS clean, the deck finds 7 cut-spacing markers and the routing check 26 violations, all on the drawn trunk (top-final-6, open; [runs/signoff_run.rst](runs/signoff_run.rst)) | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
