@@ -211,7 +211,16 @@ second start the top's ECO stage reported:
    eco_hold: 82 nets routed again
 
 Its detailed routing of the 82 nets runs over the whole layout: 362
-violations after the first iteration, which took about 40 minutes.
+violations after the first iteration, which took about 40 minutes. In the
+third iteration it stopped on a net that the stage had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_trims.g_trim\[15\].value\[1\]_reg/D does not have access point
+   eco_hold: u_trims.g_trim\[15\].value\[1\]_reg/D has no access point; the wires of net7546 are removed, attempt 2
+
+The retry of 84f4c19 removed that net's wires and started the router again
+from its first iteration.
 
 The rule check on the routed top (``5_route.odb``) counts 4 trunk segments
 below M6, the drops to the four partition ``clk`` pins, and 0 on the other
