@@ -88,10 +88,15 @@ set paths [find_timing_paths -path_delay min -corner FF -group_path_count 100 -e
 puts "eco: [swap_flavours $paths {^(BUF[A-Za-z0-9]*_ASAP7_75t)_(L|SL)$} {\1_R}] buffers on [llength $paths] hold paths given RVT"
 
 # Give the launching register of each hold miss that is still left, where no buffer stands between the
-# registers, the slowest flavour, if its setup paths at SS keep the margin
-set swapped 0
+# registers, the slowest flavour, if its setup paths at SS keep the margin. The startpoints are read before
+# the loop, because each find_timing_paths frees the path ends of the one before, and reading a freed
+# path end stopped the timer (signal 6 in Path::prevArc, top ECO at b438d2e).
+set starts {}
 foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-  set start [get_property $path startpoint]
+  lappend starts [get_property $path startpoint]
+}
+set swapped 0
+foreach start $starts {
   if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} continue
   if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
   set setup [find_timing_paths -from $cell -path_delay max -corner SS -group_path_count 1]
@@ -101,7 +106,7 @@ foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100
     incr swapped
   }
 }
-puts "eco: $swapped launching registers of hold misses given RVT"
+puts "eco: $swapped launching registers of [llength $starts] hold misses given RVT"
 foreach port $test_controls {
   set_case_analysis 0 [get_ports $port]
 }
