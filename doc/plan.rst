@@ -122,7 +122,9 @@ The bank read ports are busy in all valid cycles with folding, so the
 correlator takes the finished half from the same reads. In sweep ``s`` of the
 record address range, lane ``i`` uses bank ``LANES s + i``. A pass is
 ``4 / LANES`` sweeps, which is ``512 / LANES`` valid cycles. Reads continue
-while folding is idle, so a pass needs only a running stream. The sample
+while folding is idle, so a pass needs only a running stream. The four banks
+of a partition are read in every valid cycle of its stream and in no other
+cycle, so the read ports draw no power in the gaps. The sample
 operand is the finished sum scaled to 18 bits, and each of the 24 sub-DAC
 accumulators (I, Q and DC for eight sub-DACs) is 40 bits wide.
 

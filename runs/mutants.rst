@@ -76,6 +76,33 @@ partition survivor could in principle be reached from the ports: a record's
 delay in averaging when DAC 0's stream has a gap, which changes a result only
 with record-dependent stream content. No test was written for it.
 
+Two more attempts on the top's survivors
+----------------------------------------
+
+The same five survivors came back at b438d2e, with the same numbers (0, 6,
+20, 26 and 29) in ``mutants/mutants.csv``; 2 other mutants were proved
+equivalent and 13 were set aside by the command's rule for RAM pins and
+redrawn. Survivor 0, the bank read enable, changes only reads of a kit memory
+(``fakeregfile_128x64``) that no output uses, which is the class that the
+command sets aside, but its analysis did not decide it on this design.
+
+* With ``patience = 5`` in a scratch copy of the configuration, the mutants
+  check gave the same 25 of 30 and the same survivors, so the analysis is not
+  limited by its time-out.
+* The specification now states that the banks are read in every valid cycle
+  and in no other (Correlator). A bench monitor bound to the memory type
+  counted the reads of all sixteen banks and compared them, read by read, with
+  the valid cycles of each stream. It caught survivor 0 in all twelve runs
+  (for example 1,185,088 reads against 1,181,440 valid-cycle reads in
+  ``workload``) and brought the top to 26 of 30 and 17 of 20, with the
+  unmodified RTL passing every run. It was not kept, because the command's
+  design check refuses a bench that reaches inside the design
+  (``bench/inside``, the ``bind``), and the release bar counts only that
+  bench.
+
+Survivor 0 therefore stays, with the other four, and the top stays at 25 of
+30.
+
 Times: the top's mutants check took 18.6 minutes and the partition's 11.2
 minutes at ``-j 2``; the bench with coverage 3.6 minutes per configuration.
 Coverage after the change: ``zcal_top`` 98.7% of lines and 97.4% of branches,

@@ -325,6 +325,34 @@ count are not measured before routing.
      - 50,619 at the route stage, 10 delay cells more
      - 75,613
      - `Rebuild with the closure fixes <rebuild_final7.rst>`_
+   * - dac-final-8
+     - ``zcal_dac``
+     - final layout with the ``clk`` pin on M6, from an empty ``build/``
+       (``make -j2 signoff RECORD=1`` at b438d2e); sign-off fails on one
+       clock leaf with 22 sinks (fanout limit 20) and the own floorplan
+       check on one port register at 10.6 um
+     - +12.2 (ECO stage, extracted)
+     - 0
+     - +1.7 (FF, ECO stage, extracted)
+     - 0
+     - 0 (router and the sign-off routing check)
+     - 35,266
+     - 11,507
+     - `Rebuild with the partition clock pin on M6 <rebuild_final8.rst>`_
+   * - top-final-8
+     - ``zcal_top``
+     - final layout on dac-final-8, the same build, restarted at b4cbb9a at
+       the ECO stage after its stop in the timer
+     - +18.1 (ECO stage, extracted); +4.0 at global route, -22.9 routed
+       before the ECO stage
+     - 0 (ECO stage)
+     - +0.1 (FF, ECO stage, with the 38 ps boundary uncertainty); +19.3 at
+       global route
+     - 0
+     - 0 (router, seven iterations, and the ECO stage's router, five)
+     - 50,734 at the route stage, 3 delay cells more
+     - 75,613
+     - `Rebuild with the partition clock pin on M6 <rebuild_final8.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four
