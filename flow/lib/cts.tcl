@@ -49,9 +49,47 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -apply_ndr $clock_ndr -dont_use_dummy_load
 
 # Move registers that the tree builder left on a net that also drives tree buffers onto the output
-# net of the nearest of those buffers, so that every register hangs on the leaf level
+# net of the nearest of those buffers, so that every register hangs on the leaf level. A leaf already at
+# the fanout limit of the constraints is passed over, and where every leaf under the net is full, the
+# nearest leaf of the same tree with room is taken: the tree builder fills most leaves to the limit, and
+# two moved registers took one to 22 sinks on dac-final-8.
+set leaf_fanout_limit 20
 proc is_tree_buffer {inst} {
   return [string match clkbuf* [$inst getName]]
+}
+proc output_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getNet] }
+  }
+  return NULL
+}
+proc has_room {net} {
+  # The driver's own pin is one of the net's pins
+  return [expr {[llength [$net getITerms]] <= $::leaf_fanout_limit}]
+}
+proc tree_root {net} {
+  set parent $net
+  while {[string match clknet_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set parent [$pin getNet] }
+      }
+    }
+    if {$parent eq $net} break
+    set net $parent
+  }
+  return [$net getName]
+}
+proc tree_leaf_buffers {root} {
+  set buffers {}
+  foreach net [$::block getNets] {
+    if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> name] || $name ne $root} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend buffers [$iterm getInst] }
+    }
+  }
+  return $buffers
 }
 set moved 0
 foreach net [$block getNets] {
@@ -71,18 +109,23 @@ foreach net [$block getNets] {
   foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
-    set best_distance 1e12
-    foreach buffer $buffers {
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$distance < $best_distance} {
-        set best $buffer
-        set best_distance $distance
+    foreach candidates [list $buffers [tree_leaf_buffers [tree_root $net]]] {
+      set best_distance 1e12
+      foreach buffer $candidates {
+        if {![has_room [output_net $buffer]]} continue
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+          set best $buffer
+          set best_distance $distance
+        }
       }
+      if {$best ne ""} break
     }
-    foreach pin [$best getITerms] {
-      if {[$pin isOutputSignal]} { set leaf [$pin getNet] }
+    if {$best eq ""} {
+      error "cts: no leaf of the tree of [$net getName] has room for [[$iterm getInst] getName]"
     }
+    set leaf [output_net $best]
     $iterm disconnect
     $iterm connect $leaf
     puts [format "cts: %s moved from %s to %s" [[$iterm getInst] getName] [$net getName] [$leaf getName]]
