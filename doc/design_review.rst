@@ -299,10 +299,10 @@ before any fix.
        R21 allows, and a drop within the pitch breaks the spacing rule
        (found on the routed top, not in the plan's review).
      - high
-     - In the flow, not yet rebuilt. The partition's ``clk`` pin is an M6
-       shape on the lowest free M6 track, under an M7 track that the top's
-       straps leave free, and the top's drop is a V6 on the pin under an M7
-       riser, with no wire below the trunk.
-     - run on copies of the rebuilt databases: the top's trunk stage counts
-       0 (4 with the M5 pin), the partition's trunk and route stages 0 with
-       no router violation; planned: the rule check on both rebuilt levels
+     - The partition's ``clk`` pin is an M6 shape on the lowest free M6
+       track, under an M7 track that the top's straps leave free, and the
+       top's drop is a V6 on the pin under an M7 riser, with no wire below
+       the trunk.
+     - run: the rule check counts 0 trunk segments below the trunk layers at
+       both levels of the rebuild from an empty ``build/`` (dac-final-8 and
+       top-final-8, ``runs/rules_report.txt``)

@@ -578,3 +578,22 @@ views, detailed routing of the top or sign-off has seen the new pin, and both
 clock trees were built for the old pin 0.108 um away. The trunk script does
 not keep the partition's ``clk`` wire clear of the other south-edge M5 pins
 by rule, although the router found no violation there.
+
+Rebuild on the M6 pin (top-final-8)
+-----------------------------------
+
+Both levels were built from an empty ``build/`` at b438d2e
+(`Rebuild with the partition clock pin on M6 <rebuild_final8.rst>`_). The
+top's trunk stage classified 84 trunk nets and drew all of them, and the rule
+check counts 0 on every rule at both levels of the final layouts
+(``runs/rules_report.txt``). The partition pins' arrivals spread by 10.0 ps
+at SS in the flat timing (252.9 to 263.0 ps), within the 15 ps budget.
+
+The sign-off routing check and the kit deck each find one place on the top's
+trunk: the drops to the ``A`` and ``Y`` pins of ``clock_pad_127``, a
+``BUFx4`` between two abutted delay cells of the chain, whose V3 to V5 stacks
+stand 0.34 um apart. The two drops belong to different nets
+(``clock_pad_55_net`` at ``A``, ``clock_pad_127_net`` at ``Y``), and why the
+script's clearance test let their cuts stand that close was not traced. The
+detailed router reported nothing there. It stays open in ``signoff/pending``
+until the script keeps the drops of one cell apart.

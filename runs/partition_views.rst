@@ -230,3 +230,40 @@ The 2 ps agreement is still not met, for the cause above: the output arc
 carries the late clock-to-output delay alone. Flat hold through
 ``rsp_data[13]`` passes with +11.6 ps at FF and +22.5 ps at SS (``u_dac3``),
 covered by the 30 ps that the top's flow adds on those registers.
+
+On top-final-8
+--------------
+
+The views of dac-final-8 were written with the same slews as those of
+dac-final-7. On top-final-8 (the build at b438d2e, partition ``clk`` pin on
+M6) ``scripts/partition_clock_slew.tcl`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rise slew at the four ``clk`` pins
+     - slew the views were written with
+     - arrival at the pins
+   * - SS
+     - 64.3 to 75.7 ps (mean 69.9)
+     - 64.2 ps
+     - 251.4 to 261.4 ps
+   * - FF
+     - 55.5 to 65.7 ps (mean 60.4)
+     - 55.5 ps
+     - 168.6 to 177.0 ps
+   * - TT
+     - 57.7 to 68.3 ps (mean 62.8)
+     - 57.7 ps
+     - 198.2 to 207.3 ps
+
+The east pair (``u_dac2``, ``u_dac3``) matches the views' slew within 1 ps,
+and the west pair is about 10 ps slower and 10 ps later at every corner. The
+centre buffer of the trunk moved by 0.054 um in this build, so its 7.6 um
+offset on top-final-7 does not explain the spread, which has the same size
+here. The west branch was not traced further. The mean differs from the
+views' slew by 4.9 to 5.7 ps, so the views would be written again at the
+measured slews on the next rebuild; they were not, because that changes the
+partition's views and with them every stage of the top.
+``scripts/view_arcs.tcl`` was not run on top-final-8.
