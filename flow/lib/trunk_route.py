@@ -49,6 +49,8 @@ PAD_LENGTH = 300
 # The ends of a trunk wire, where drops and vias crowd, are left out of that
 QUIET_END = 600
 BIN = 2000
+# A port register moved by the trunk stays this close to its port, under the 10 um of the plan
+PORT_REACH_UM = 9.5
 
 
 class Shapes:
@@ -763,6 +765,51 @@ def main():
     by_master = defaultdict(list)
     for inst in block.getInsts():
         by_master[inst.getMaster().getName()].append(inst)
+
+    # A register that serves a port stays within the plan's 10 um of that port, or no farther than it
+    # stood: a trunk move took trim_value[239]'s register to 10.6 um on dac-final-8
+    port_reach = PORT_REACH_UM * units
+
+    def port_points(inst):
+        """Ports that the register drives, or whose input reaches its D pin, through at most four cells of
+        logic (buffers count as wire), as the floorplan check traces them"""
+        if not inst.getMaster().getName().startswith(("SDF", "DFF")):
+            return []
+        points = []
+
+        def trace(net, forward, depth, hops):
+            if net is None or depth > 4 or hops > 40 or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                return
+            for bterm in net.getBTerms():
+                if bterm.getName() not in ("clk", "scan_en", "test_mode"):
+                    box = bterm.getBBox()
+                    points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal() == forward:
+                    continue
+                master = iterm.getInst().getMaster().getName()
+                if master.startswith(("SDF", "DFF", "ICG")):
+                    continue
+                step = 0 if master.startswith(("BUF", "HB")) else 1
+                for pin in iterm.getInst().getITerms():
+                    if pin.isOutputSignal() == forward:
+                        trace(pin.getNet(), forward, depth + step, hops + 1)
+
+        for iterm in inst.getITerms():
+            name = iterm.getMTerm().getName()
+            if iterm.isOutputSignal():
+                trace(iterm.getNet(), True, 0, 0)
+            elif name == "D":
+                trace(iterm.getNet(), False, 0, 0)
+        return points
+
+    def within_reach(points, origin, x, y):
+        for px, py in points:
+            allowed = max(port_reach, math.hypot(origin[0] - px, origin[1] - py))
+            if math.hypot(x - px, y - py) > allowed:
+                return False
+        return True
+
     def place_cell(inst_name):
         """Reserve the drops of a cell's trunk pins where it stands, or move it to the nearest place that
         frees them; False when no place does."""
@@ -780,6 +827,7 @@ def main():
         height = box.yMax() - box.yMin()
         status = inst.getPlacementStatus()
         inst.setPlacementStatus("PLACED")
+        ports_served = port_points(inst)
         placed_at = None
         for row_step in (0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6):
             row_y = box.yMin() + row_step * height
@@ -792,6 +840,8 @@ def main():
                 row = next((row for row in rows[row_y] if row.getBBox().xMin() <= x
                             and x + width <= row.getBBox().xMax()), None)
                 if (row_step == 0 and step == 0) or row is None:
+                    continue
+                if ports_served and not within_reach(ports_served, origin, x, row_y):
                     continue
                 # Padded neighbours keep a site each, so two padded cells stand two sites apart
                 if any(low < x + width + site * (padded + other_padded)
@@ -817,7 +867,8 @@ def main():
             partners = [other for other in by_master[inst.getMaster().getName()]
                         if other.getName() not in cells and other.getPlacementStatus() == "PLACED"
                         and abs(other.getLocation()[1] - origin[1]) <= 3 * height
-                        and abs(other.getLocation()[0] - origin[0]) <= 40 * units]
+                        and abs(other.getLocation()[0] - origin[0]) <= 40 * units
+                        and within_reach(ports_served, origin, *other.getLocation())]
             partners.sort(key=lambda other: abs(other.getLocation()[0] - origin[0])
                           + abs(other.getLocation()[1] - origin[1]))
             for other in partners:
