@@ -162,9 +162,10 @@ stage. Both levels need a rebuild on it.
 The top fails the routing check and the kit deck at one place, x = 350.8 to
 351.2 um and y = 26.6 um: 10 router-rule markers (cut spacing on V3 to V5,
 end-of-line keep-out and spacing on M2) and 2 deck markers (V4 and V5
-spacing). The two nets are the drops that the trunk stage drew to the ``A``
-and ``Y`` pins of ``clock_pad_127``, a ``BUFx4`` in a chain of abutted delay
-cells, whose via stacks stand 0.34 um apart. The detailed router reported no
+spacing). The markers name the two nets whose drops the trunk stage drew to
+the ``A`` and ``Y`` pins of ``clock_pad_127``, a ``BUFx4`` in a chain of
+abutted delay cells, with their via stacks 0.34 um apart. The shape that each
+marker pairs with was not identified, and the detailed router reported no
 violation there. The top's ``levels`` item fails because the partition's
 verdict is FAIL.
 
@@ -198,9 +199,13 @@ The project's own checks, from the same step:
 The port register stood 4.9 um from its port up to the clock tree. The trunk
 stage moved it 6.97 um along a row four rows down to free the clock pin drop
 that it needs on the trunk net ``clknet_1_1__leaf_u_trim_regs.active_clk``,
-because no place within 160 sites in the nearer rows freed it. The move search
-does not yet keep port registers within their reach. The scratch build above
-made the same move.
+because no place within 160 sites in the nearer rows freed it, and the move
+search did not look at the port. The scratch build above made the same move.
+The trunk stage now moves a register that serves a port only within 9.5 um of
+that port, or no farther than it stood (d67d5c5). Its trunk stage on the
+scratch build's clock tree then traded the register with a neighbour
+(+1.458, -0.810 um), drew 46 of 46 nets and left every port register within
+8.2 um, with the rule check at 0.
 
 At SS the partition pins' clock slew is 64.3 to 75.7 ps (mean 69.9 ps) against
 the 64.2 ps that the partition's views were written with, at FF 55.5 to 65.7 ps
