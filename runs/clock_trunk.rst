@@ -592,8 +592,10 @@ at SS in the flat timing (252.9 to 263.0 ps), within the 15 ps budget.
 The sign-off routing check and the kit deck each find one place on the top's
 trunk: the drops to the ``A`` and ``Y`` pins of ``clock_pad_127``, a
 ``BUFx4`` between two abutted delay cells of the chain, whose V3 to V5 stacks
-stand 0.34 um apart. The markers name the two drops' nets
-(``clock_pad_55_net`` at ``A``, ``clock_pad_127_net`` at ``Y``), but the shape
-that each marker pairs with, and why the script's clearance test allowed it,
-were not traced. The detailed router reported nothing there. It stays open in
-``signoff/pending``.
+stand 0.34 um apart. Each marker lies between two drops of one net
+to pins of abutted cells, 0.057 um apart (``clock_pad_55/Y`` and
+``clock_pad_127/A``, ``clock_pad_127/Y`` and ``clkbuf_3_4_0_clk_regs/A``),
+whose separate via stacks put cuts 0.036 um apart. The script tests a drop
+against other nets' shapes only. The detailed router reported nothing there.
+It stays open in ``signoff/pending`` until the script shares one stack
+between such pins or tests a net's own cuts.

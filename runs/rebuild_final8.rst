@@ -162,10 +162,14 @@ stage. Both levels need a rebuild on it.
 The top fails the routing check and the kit deck at one place, x = 350.8 to
 351.2 um and y = 26.6 um: 10 router-rule markers (cut spacing on V3 to V5,
 end-of-line keep-out and spacing on M2) and 2 deck markers (V4 and V5
-spacing). The markers name the two nets whose drops the trunk stage drew to
-the ``A`` and ``Y`` pins of ``clock_pad_127``, a ``BUFx4`` in a chain of
-abutted delay cells, with their via stacks 0.34 um apart. The shape that each
-marker pairs with was not identified, and the detailed router reported no
+spacing). Each marker names one net, and the routing check's tile report
+pairs no other: the shapes are two drops of one net. ``clock_pad_55_net``
+drops to ``clock_pad_55/Y`` at x = 350.808 um and to ``clock_pad_127/A`` at
+350.865 um, and ``clock_pad_127_net`` to ``clock_pad_127/Y`` at 351.186 um and
+to ``clkbuf_3_4_0_clk_regs/A`` at 351.243 um, pins of abutted cells 0.057 um
+apart. Each drop is a full via stack to M6, so the two stacks' V2 and V3 cuts
+stand 0.036 um apart and their M2 pads 0.003 um. The trunk stage tests a drop
+against the shapes of other nets only, and the detailed router reported no
 violation there. The top's ``levels`` item fails because the partition's
 verdict is FAIL.
 
