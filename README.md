@@ -2,38 +2,46 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_dac, dac-final-7](runs/images/zcal_dac_final.png)
+![Final zcal_top, top-final-8](runs/images/zcal_top_final.png)
 
-![Final zcal_top, top-final-7](runs/images/zcal_top_final.png)
+The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). Each drop meets its pin inside a global routing cell that holds one of the pin's access points, which ended the detailed router's stop on the top (DRT-1231). The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
+**Neither level is signed off.** The final layouts are dac-final-8 and top-final-8, from one `make -j2 signoff RECORD=1` from an empty `build/` at b438d2e, restarted at b4cbb9a after the top's ECO stage stopped in the timer ([runs/rebuild_final8.rst](runs/rebuild_final8.rst)). The rule check counts zero on all three rules at both levels, and the flat design passes setup and hold at SS and FF in both modes, insertion delay and skew. The open items, each in `signoff/pending` with its cause:
 
-**`zcal_dac` is signed off.** dac-final-7 gives SIGNOFF PASS with the release bars and its committed views (`signoff run signoff/zcal_dac.toml --release`, [runs/zcal_dac_release_final7.txt](runs/zcal_dac_release_final7.txt)). It was rebuilt twice from an empty `build/`, at ac75f80 and at 4168f03, and the second build repeated every figure and wrote views equal byte for byte to the committed ones. Its router and the sign-off routing check find no violation, and its rule check counts zero on all three rules.
+| level | item | figure | state |
+|---|---|---|---|
+| `zcal_dac` | clock fanout | one leaf buffer drives 22 pins, limit 20 | fixed in the clock-tree stage at c11c9a4 (a scratch partition build passes), needs both levels rebuilt |
+| `zcal_dac` | register within 10 um of each port (own check) | `trim_value[239]` at 10.6 um, moved by the trunk stage | fixed in the trunk stage at d67d5c5 (a scratch partition trunk stage keeps every port register within 8.2 um), needs both levels rebuilt |
+| `zcal_top` | routing check and kit DRC | 10 router-rule and 2 deck markers at one pair of trunk drops (`clock_pad_127`, x = 351 um, y = 26.6 um) | open: two drops of one net at abutted pins 0.057 um apart, which the trunk stage's clearance test does not compare; not yet fixed |
+| `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
+| `zcal_top` | partition verdict (`levels`) | the partition's FAIL | follows the partition |
 
-**`zcal_top` is not signed off.** Its final layout is top-final-7 (the build at 4168f03, on dac-final-7). The release run with its committed views (`signoff run signoff/zcal_top.toml --release`, [runs/zcal_top_release_final7.txt](runs/zcal_top_release_final7.txt)) gives SIGNOFF FAIL with 30 items passed and one failed, mutants, where the main bench catches 25 of 30 against a bar of 26 and the five survivors are argued unreachable from the ports ([runs/mutants.rst](runs/mutants.rst)). Setup at SS is +16.8 ps and hold at FF +6.6 ps, and the flat design passes setup and hold at SS and FF in both modes. The rule check counts 4 trunk segments below M6, the drops to the four partition `clk` pins, and 7 padded registers whose free site the ECO stage's delay cells took. The flow now fixes both, with a partition `clk` pin on M6 under an M7 riser (91f42d6) and the route stage's padding in the ECO stage (fb9641f), each tried on copies of the rebuilt databases; both levels need a rebuild on them ([runs/clock_trunk.rst](runs/clock_trunk.rst), [runs/rebuild_final7.rst](runs/rebuild_final7.rst)). The committed views are those of top-final-7 and dac-final-7, built with the M5 pin. Open items stand in `signoff/pending`.
+The release runs with the committed views give SIGNOFF FAIL: the partition with 29 items passed and fanout failed ([runs/zcal_dac_release_final8.txt](runs/zcal_dac_release_final8.txt)), the top with 27 items passed and mutants, routing, DRC and the partition's verdict failed ([runs/zcal_top_release_final8.txt](runs/zcal_top_release_final8.txt)). Release 1.0 is therefore not declared. The earlier partition layout dac-final-7 was signed off ([runs/zcal_dac_release_final7.txt](runs/zcal_dac_release_final7.txt)), but the top is now built on dac-final-8.
 
 ## Targets and results
 
-Each figure names its run. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
+Every figure is from dac-final-8 and top-final-8, the build at b438d2e and b4cbb9a, from the sign-off step of that build or, for the partition's mutant and coverage figures, its release run. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.7 ps (dac-final-7), `zcal_top` +16.8 ps (top-final-7); flat design +13.2 ps (top-final-7) | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.9 ps (dac-final-7), `zcal_top` +6.6 ps (top-final-7), sign-off; flat design +0.9 ps at FF and +20.0 ps at SS in both modes (top-final-7) | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +12.2 ps, `zcal_top` +18.1 ps; flat design +14.2 ps | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +1.7 ps, `zcal_top` +0.06 ps, sign-off; flat design +0.1 ps at FF and +20.7 ps at SS in both modes | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
-| RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.0% (dac-final-7 release run), `zcal_top` 98.7% and 97.4% (top-final-7) | sign-off |
-| mutants caught | 85%, 70% in control logic | `zcal_dac` 86.7% and 85% on its main bench alone (dac-final-7 release run), `zcal_top` 83.3% and 85% (top-final-7, open) | sign-off; [runs/mutants.rst](runs/mutants.rst) |
-| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`) | sign-off, top-final-7 |
-| SLVT share per level | at most 32% | 12.2% (`zcal_dac`, dac-final-7), 9.2% (`zcal_top`, top-final-7) | `scripts/check_floorplan.tcl` |
-| partition utilization | starts at 54% | 54.1% at the floorplan, 59.5% with padding in the final layout (dac-final-7) | `scripts/check_floorplan.tcl` |
+| RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.0%, `zcal_top` 98.7% and 97.4% | sign-off |
+| mutants caught | 85%, 70% in control logic | `zcal_dac` 86.7% and 85% on its main bench alone (release run), `zcal_top` 83.3% and 85% (open) | sign-off; [runs/mutants.rst](runs/mutants.rst) |
+| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`) | sign-off |
+| clock fanout | at most 20 | `zcal_dac` 22 on one leaf buffer (open), `zcal_top` met | sign-off |
+| SLVT share per level | at most 32% | 12.4% (`zcal_dac`), 9.2% (`zcal_top`) | `scripts/check_floorplan.tcl` |
+| partition utilization | starts at 54% | 54.0% at the floorplan, 59.7% with padding in the final layout | sign-off; `scripts/check_floorplan.tcl` |
+| register within 10 um of each partition port | every port | 10.6 um at `trim_value[239]` (open), the rest within 10 um | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay, any flop of the flat design | at most 600 ps | 560.1 ps at SS, 350.9 ps at FF; partition `clk` pins within 10.1 ps | `scripts/check_clock.tcl` (flat), top-final-7 |
-| skew across all flops of the flat design | at most 100 ps | 85.1 ps at SS, 52.6 ps at FF (top-final-7); inside one partition 54.0 ps at SS against the plan's 35 ps | `scripts/check_clock.tcl` |
-| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78% (dac-final-7), `zcal_top` 1.41% (9.84 mV, the worse of VDD and VSS, top-final-7) | sign-off |
-| manufacturability rule check | zero counts | `zcal_dac`: 0 on all three rules, and no unlisted clock net over 50 um (dac-final-7). `zcal_top`: reserved tracks 0, unlisted 0, trunk segments below M6 4 (the drops to the four partition `clk` pins), padding 7 (the ECO stage's delay cells), top-final-7, open; both fixes are in the flow and wait for the rebuild | `scripts/check_rules.py` |
-| DRC and LVS | kit decks | `zcal_dac`: DRC, LVS and the sign-off routing check clean (dac-final-7). `zcal_top`: DRC on the deck's windows, LVS and the routing check clean (top-final-7) | sign-off |
-| scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design (top-final-7) | `scripts/scan_shift.sh` |
+| insertion delay, any flop of the flat design | at most 600 ps | 547.6 ps at SS, 353.5 ps at FF; partition `clk` pins within 10.0 ps at SS | `scripts/check_clock.tcl` (flat) |
+| skew across all flops of the flat design | at most 100 ps | 77.4 ps at SS, 57.8 ps at FF | `scripts/check_clock.tcl` |
+| static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%, `zcal_top` 1.41% (9.84 mV, the worse of VDD and VSS) | sign-off |
+| manufacturability rule check | zero counts | 0 on all three rules at both levels, and no unlisted clock net over 50 um | `scripts/check_rules.py`, [runs/rules_report.txt](runs/rules_report.txt) |
+| DRC and LVS | kit decks | `zcal_dac`: DRC, LVS and the sign-off routing check clean. `zcal_top`: LVS clean, 2 deck markers and 10 routing-check markers at one pair of trunk drops (open) | sign-off |
+| scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
 
@@ -67,7 +75,7 @@ The stages can also be run one by one, with outputs in `build/zcal_dac/` and `bu
 
 `dac-trunk` and `top-trunk` classify the clock trunk after the tree and draw it as fixed wires (`flow/lib/trunk_route.py`, report in `build/LEVEL/reports/trunk.txt`). `top-eco` swaps cell flavours on the routed top to close setup and slew (`flow/zcal_top/eco.tcl`), and the top's final layout is built from its result. With `RECORD=1`, `make signoff` also writes the sign-off figures to `runs/signoff.csv`, which `signoff run --record` keeps for later runs to be compared with.
 
-On the machine of the 4168f03 build, the partition's stages took 36 minutes on 6 threads (routing 28 of them) and the top's 2 h 56 min on 10 threads (routing 77 minutes, the ECO stage 74 with its second router run), about 3 h 27 min to both GDS files with the top's first stages beside the partition, and each level's sign-off about half an hour. On the rebuild of b590a9d the partition took 51 minutes from an empty `build/` on 6 threads (routing 44 of them), the top 3 h 15 min more to the end of its ECO stage on 10 threads (routing 95 minutes, ECO 64), and the sign-off step about 100 minutes. On the slower machine of the ac75f80 rebuild every stage took 1.3 to 2.5 times as long ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)), and the partition's release sign-off took 47 minutes at `-j 4`.
+On the build of b438d2e (dac-final-8 and top-final-8), the partition took 32 minutes from an empty `build/` to its views on 6 threads (routing 26 of them), the top 104 minutes from its floorplan to the end of its route stage on 10 threads (routing 83), its ECO stage 54 minutes and its final stage 2, and the sign-off step 48 minutes. From the first start to the end of the sign-off step took 266 minutes, of which about 20 were lost to the ECO stage's stop and restart ([runs/rebuild_final8.rst](runs/rebuild_final8.rst)). Earlier builds on slower machines took up to 2.5 times as long ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)).
 
 Two more targets read the final layouts:
 
