@@ -229,3 +229,15 @@ sign-off step (both configurations, then the own checks beside the top's) 48
 minutes. ``make views`` and ``make rules-report`` then ran on the final
 databases; the views check passed 15 of 15 items and failed as it must on the
 renamed LEF pin.
+
+Trial of both partition fixes
+-----------------------------
+
+A scratch build of the partition from its clock tree with both fixes
+(c11c9a4 and d67d5c5, on 4 threads, so not the layout that a rebuild at the
+Makefile's 6 threads gives) ran to its views. On its final layout
+``signoff run --only electrical,slack,routing`` passed 19, 42 and 5 items,
+``scripts/check_floorplan.tcl`` passed 16 of 16 (worst port register 8.2 um)
+and ``scripts/check_rules.py`` counted 0 on every rule, with setup +10.5 ps at
+SS and hold +2.5 ps at FF at the end of its ECO stage. The other checks of the
+sign-off command were not run on it, and the top was not built on it.

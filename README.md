@@ -10,7 +10,7 @@ The clock-trunk rule is the specification's: the trunk is every clock net that r
 
 | level | item | figure | state |
 |---|---|---|---|
-| `zcal_dac` | clock fanout | one leaf buffer drives 22 pins, limit 20 | fixed in the clock-tree stage at c11c9a4 (a scratch partition build passes), needs both levels rebuilt |
+| `zcal_dac` | clock fanout | one leaf buffer drives 22 pins, limit 20 | fixed in the clock-tree stage at c11c9a4; a scratch partition build with both partition fixes passes fanout, slack, routing, the floorplan check and the rule check; needs both levels rebuilt |
 | `zcal_dac` | register within 10 um of each port (own check) | `trim_value[239]` at 10.6 um, moved by the trunk stage | fixed in the trunk stage at d67d5c5 (a scratch partition trunk stage keeps every port register within 8.2 um), needs both levels rebuilt |
 | `zcal_top` | routing check and kit DRC | 10 router-rule and 2 deck markers at one pair of trunk drops (`clock_pad_127`, x = 351 um, y = 26.6 um) | open: two drops of one net at abutted pins 0.057 um apart, which the trunk stage's clearance test does not compare; not yet fixed |
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
