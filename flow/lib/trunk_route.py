@@ -44,6 +44,10 @@ WIDE_SPACING = {layer: 72 for layer in TRUNK}
 MIN_WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
 # Room between via cuts on the trunk layers, centre to centre, in dbu
 CUT_ROOM = 100
+# Room between the cuts of two drops to different pins of one net, centre to centre, in dbu, by the
+# metal layer below the cut: width and spacing of V1 and V2; above, the sign-off routing check flagged
+# V3 to V5 cuts 36 and 48 apart on top-final-8 and passed V4 cuts 96 apart
+DROP_CUT_ROOM = {"M1": 40, "M2": 40, "M3": 96, "M4": 96, "M5": 96, "M6": 96}
 # Shapes shorter than this are via pads and patches, which a trunk wire may pass
 PAD_LENGTH = 300
 # The ends of a trunk wire, where drops and vias crowd, are left out of that
@@ -51,10 +55,32 @@ QUIET_END = 600
 BIN = 2000
 # A port register moved by the trunk stays this close to its port, under the 10 um of the plan
 PORT_REACH_UM = 9.5
+# The plan's rule of a register within 10 um of each port holds for the partition's ports
+PORT_RULE_LEVELS = ("zcal_dac",)
+
+
+def siblings(owner, other):
+    """Whether two owners are drops to different pins of one net."""
+    return isinstance(owner, tuple) and isinstance(other, tuple) and owner[0] == other[0] and owner != other
+
+
+def related(owner, other):
+    """Whether two owners' shapes may stand at any distance: one net's, except two drops to different pins
+    of it. A drop's owner is (net, pin), so that drops to nearby pins of one net either merge or keep the
+    spacing from each other: two full via stacks to abutted pins 0.057 um apart broke metal and cut spacing
+    on top-final-8."""
+    if owner == other:
+        return True
+    if owner is None or other is None:
+        return False
+    if isinstance(owner, tuple) and isinstance(other, tuple):
+        return False
+    return (owner[0] if isinstance(owner, tuple) else owner) == (other[0] if isinstance(other, tuple) else other)
 
 
 class Shapes:
-    """Shapes by layer in square bins, each with its owner (a net name, or None for a blockage)."""
+    """Shapes by layer in square bins, each with its owner: a net name, (net name, pin name) for a pin's
+    drop, or None for a blockage."""
 
     def __init__(self):
         self.bins = defaultdict(list)
@@ -83,8 +109,10 @@ class Shapes:
         grown = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
         for key in self.keys(layer, grown):
             for other, other_owner, wire in self.bins.get(key, ()):
-                if owner is not None and other_owner == owner:
+                if owner is not None and related(owner, other_owner):
                     continue
+                # Metal of two drops of one net may merge, but not stand apart closer than the room
+                merge = siblings(owner, other_owner)
                 if wires_only and (wire is not True or max(other[2] - other[0], other[3] - other[1]) < PAD_LENGTH):
                     continue
                 room = min(margin, SPACING[layer]) if wire is False else margin
@@ -93,6 +121,9 @@ class Shapes:
                     room = max(room, WIDE_SPACING[layer])
                 if other[0] < box[2] + room and other[2] > box[0] - room and other[1] < box[3] + room \
                         and other[3] > box[1] - room:
+                    if merge and other[0] <= box[2] and other[2] >= box[0] and other[1] <= box[3] \
+                            and other[3] >= box[1]:
+                        continue
                     return True
         return False
 
@@ -510,11 +541,12 @@ def main():
         result = []
         drawn = []
         points = access_points(term)
+        owner = drop_owner(name, term)
 
         # A pin on a riser track needs no drop
         for layer, rect in term_shapes:
             top = ((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2)
-            if layer == riser_layer and frame(*top)[0] in riser_tracks and free([(layer, rect)], name):
+            if layer == riser_layer and frame(*top)[0] in riser_tracks and free([(layer, rect)], owner):
                 riser_tops.add(top)
                 result.append(([], [(layer, rect)], [], top, None, frame(*top)[0]))
 
@@ -549,7 +581,7 @@ def main():
             drawn = [entry for entry in drawn if cell_of(touch_point(entry[0], entry[3], entry[4]))
                      in cells_with_access]
         for chain, items, patches, top, pin_piece in drawn:
-            if not free(items + patches, name):
+            if not free(items + patches, owner) or not cuts_apart(owner, chain):
                 continue
             u, v = frame(*top)
             for riser_u in near_tracks(riser_layer, u, 2 * units)[:12]:
@@ -566,10 +598,45 @@ def main():
                     rects += [pin for pin in landing if pin[0] <= top[0] <= pin[2] and pin[1] <= top[1] <= pin[3]]
                 patch = min_area_patch(bus_layer, rects)
                 extra = [(bus_layer, patch)] if patch is not None else []
-                if free(outside_pin(jog + extra), name):
+                if free(outside_pin(jog + extra), owner):
                     result.append((chain, items + jog, patches + extra, top, pin_piece, riser_u))
                     break
         return result
+
+    def drop_owner(name, term):
+        """The owner of a pin's drop, so that it keeps the spacing from the drops of the net's other pins."""
+        return None if name is None else (name, term_name(term))
+
+    # Cuts of the reserved drops, by net and pin, as (metal layer below the cut, x, y)
+    drop_cuts = defaultdict(dict)
+
+    def hold_drop(owner, top):
+        """Record a pin's drop as occupied: its metal, and its cuts for the net's other drops."""
+        for layer, rect in top[1] + top[2]:
+            shapes.add(layer, rect, owner)
+        if owner is not None:
+            drop_cuts[owner[0]][owner[1]] = list(top[0])
+
+    def release_drop(owner, top):
+        for layer, rect in top[1] + top[2]:
+            shapes.remove(layer, rect, owner)
+        if owner is not None:
+            drop_cuts[owner[0]].pop(owner[1], None)
+
+    def cuts_apart(owner, chain):
+        """Whether a drop's cuts coincide with, or keep the room from, the cuts of the net's other drops."""
+        if owner is None:
+            return True
+        for key, cuts in drop_cuts[owner[0]].items():
+            if key == owner[1]:
+                continue
+            for layer, x, y in chain:
+                room = DROP_CUT_ROOM[layer]
+                for other_layer, other_x, other_y in cuts:
+                    if other_layer == layer and (x, y) != (other_x, other_y) \
+                            and abs(x - other_x) < room and abs(y - other_y) < room:
+                        return False
+        return True
 
     def touch_point(chain, top, pin_piece):
         """Where a drop's wire meets its pin: the pin piece's end, the first via, or the top itself."""
@@ -732,14 +799,13 @@ def main():
             return True
         term, name, term_shapes = terms[0]
         tops = candidate_tops(term, term_shapes, name)
+        owner = drop_owner(name, term)
         for top in tops[:12]:
-            for layer, rect in top[1] + top[2]:
-                shapes.add(layer, rect, name)
+            hold_drop(owner, top)
             chosen[term_name(term)] = top
             if reserve(terms[1:]):
                 return True
-            for layer, rect in top[1] + top[2]:
-                shapes.remove(layer, rect, name)
+            release_drop(owner, top)
             del chosen[term_name(term)]
         return False
 
@@ -766,9 +832,12 @@ def main():
     for inst in block.getInsts():
         by_master[inst.getMaster().getName()].append(inst)
 
-    # A register that serves a port stays within the plan's 10 um of that port, or no farther than it
-    # stood: a trunk move took trim_value[239]'s register to 10.6 um on dac-final-8
+    # In a partition, a register that serves a port stays within the plan's 10 um of that port, or no
+    # farther than it stood: a trunk move took trim_value[239]'s register to 10.6 um on dac-final-8. The
+    # top's ports have no such rule, and held by them, the top's dac_cmd_arg[52] and [54] registers found
+    # no place on top-final-8's clock tree, so that their leaf net went undrawn
     port_reach = PORT_REACH_UM * units
+    port_rule = LEVEL in PORT_RULE_LEVELS
 
     def port_points(inst):
         """Ports that the register drives, or whose input reaches its D pin, through at most four cells of
@@ -804,6 +873,8 @@ def main():
         return points
 
     def within_reach(points, origin, x, y):
+        if not port_rule:
+            return True
         for px, py in points:
             allowed = max(port_reach, math.hypot(origin[0] - px, origin[1] - py))
             if math.hypot(x - px, y - py) > allowed:
@@ -946,8 +1017,7 @@ def main():
                 continue
             if cell_of(touch_point(top[0], top[3], top[4])) in {cell_of(point) for point in points}:
                 continue
-            for layer, rect in top[1] + top[2]:
-                shapes.remove(layer, rect, name)
+            release_drop(drop_owner(name, iterm), top)
             tops = candidate_tops(iterm, pin_shapes(iterm), name)
             if tops:
                 top = tops[0]
@@ -955,8 +1025,7 @@ def main():
                 redone += 1
             else:
                 missed.append(inst_name)
-            for layer, rect in top[1] + top[2]:
-                shapes.add(layer, rect, name)
+            hold_drop(drop_owner(name, iterm), top)
     # A cell whose pin finds no such drop where it stands moves again
     left = []
     for inst_name in sorted(set(missed)):
@@ -964,17 +1033,15 @@ def main():
         for iterm, name in cells[inst_name]:
             top = chosen.pop(term_name(iterm), None)
             if top is not None:
-                before[term_name(iterm)] = (top, name)
-                for layer, rect in top[1] + top[2]:
-                    shapes.remove(layer, rect, name)
+                before[term_name(iterm)] = (top, drop_owner(name, iterm))
+                release_drop(drop_owner(name, iterm), top)
         if place_cell(inst_name):
             moved += 1
             continue
         left.append(inst_name)
-        for key, (top, name) in before.items():
+        for key, (top, owner) in before.items():
             chosen[key] = top
-            for layer, rect in top[1] + top[2]:
-                shapes.add(layer, rect, name)
+            hold_drop(owner, top)
     print(f"trunk_route: {redone} drops chosen again at their pins' access points, {len(set(missed)) - len(left)} "
           f"cells moved again, {len(left)} left: {' '.join(left)}", flush=True)
 
