@@ -881,9 +881,9 @@ def main():
                 return False
         return True
 
-    def place_cell(inst_name):
+    def place_cell(inst_name, rows_reach=6, sites_reach=160):
         """Reserve the drops of a cell's trunk pins where it stands, or move it to the nearest place that
-        frees them; False when no place does."""
+        frees them, within rows_reach rows and sites_reach sites; False when no place does."""
         inst = block.findInst(inst_name)
         pins = cells[inst_name]
         if reserve([(iterm, name, pin_shapes(iterm)) for iterm, name in pins]):
@@ -900,13 +900,13 @@ def main():
         inst.setPlacementStatus("PLACED")
         ports_served = port_points(inst)
         placed_at = None
-        for row_step in (0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6):
+        for row_step in sorted(range(-rows_reach, rows_reach + 1), key=lambda step: (abs(step), step > 0)):
             row_y = box.yMin() + row_step * height
             if not rows.get(row_y):
                 continue
             site = rows[row_y][0].getSite().getWidth()
             neighbours = [item for item in occupied[row_y] if item[2] != inst_name]
-            for step in sorted(range(-160, 161), key=abs):
+            for step in sorted(range(-sites_reach, sites_reach + 1), key=abs):
                 x = origin[0] + step * site
                 row = next((row for row in rows[row_y] if row.getBBox().xMin() <= x
                             and x + width <= row.getBBox().xMax()), None)
@@ -984,7 +984,17 @@ def main():
             if relocated:
                 print(f"trunk_route: {inst_name} placed with drops outside its pins' access cells", flush=True)
             else:
-                unplaced.append(inst_name)
+                # A pin whose drops reach the trunk layers only from some rows, such as the M2 clock pin of
+                # u_solver's clock gate on top-final-9's tree, may find its place farther off
+                for wide_access in (True, False):
+                    use_access[0] = wide_access
+                    relocated = place_cell(inst_name, 12, 320)
+                    use_access[0] = True
+                    if relocated:
+                        print(f"trunk_route: {inst_name} placed within 12 rows and 320 sites", flush=True)
+                        break
+                else:
+                    unplaced.append(inst_name)
         elif block.findInst(inst_name).getLocation() != origin:
             moved += 1
     print(f"trunk_route: {moved} trunk cells moved to free their pin drops", flush=True)
