@@ -9,10 +9,9 @@ inner hierarchy. The ports and registers are specified in the Interface
 specification.
 
 Figures taken from the layout name the run that they come from, as listed in
-``runs/runs.rst``. The figures are from runs top-final-8 and dac-final-8,
-whose partition ``clk`` pin is on M6. Neither level is signed off yet. The
-open items stand in ``signoff/pending``, and none of them changes a pin or a
-budget of the macro.
+``runs/runs.rst``. The figures are from runs top-final-9 and dac-final-9.
+The partition is signed off; the top is not yet. Its open items stand in
+``signoff/pending``, and none of them changes a pin or a budget of the macro.
 
 Placement
 ---------
@@ -33,7 +32,7 @@ Pin map
 
 Every signal pin is a 0.024 um by 0.3 um shape at the outline, centred on a
 track of its layer. Positions are the pin centres along the edge, from
-top-final-8.
+top-final-9 (the abstract is the same as top-final-8's).
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +91,7 @@ Clocks
 ``clk``. In scan shift both run at 10 ns. ``clk`` enters at the southwest
 corner into one root buffer, which drives the trunk to the partitions and the
 delay chain of the top's own register trees. The table gives the pins as the
-timing views see them, from top-final-8 on dac-final-8.
+timing views see them, from top-final-9 on dac-final-9.
 
 .. list-table::
    :header-rows: 1
@@ -110,29 +109,29 @@ timing views see them, from top-final-8 on dac-final-8.
      - 2.61
      - 2.88
    * - ``clk`` latency to the earliest register, early OCV (ps)
-     - 411.0
-     - 313.9
-     - 256.2
+     - 415.5
+     - 316.1
+     - 256.6
    * - ``clk`` latency to the latest register, late OCV (ps)
-     - 539.3
-     - 418.4
-     - 349.0
+     - 545.4
+     - 414.7
+     - 343.4
    * - mean ``clk`` arrival at the top's registers (ps)
-     - 498.3
-     - 376.2
-     - 307.1
+     - 519.6
+     - 393.4
+     - 322.1
    * - ``pclk`` slew at the pin assumed by the views (ps)
      - 58
      - 42
      - 33
    * - ``pclk`` pin capacitance (fF)
-     - 13.64
-     - 13.82
-     - 14.10
+     - 13.12
+     - 13.30
+     - 13.57
    * - mean ``pclk`` arrival at its registers (ps)
-     - 108.9
-     - 85.2
-     - 72.9
+     - 109.2
+     - 85.5
+     - 73.0
 
 The slews are those that a ``BUFx2_ASAP7_75t_L`` gives at each pin, which is
 the driver that the macro's sign-off assumes. Drive the pins with about these
@@ -141,14 +140,14 @@ slews, or write the views again at yours, which are set at the top of
 the partitions' timing views.
 
 Timed flat from the netlists and parasitics of both levels, with the sign-off
-driver on ``clk``, no register is later than 547.6 ps at SS and 353.5 ps at
-FF (late arrivals, top-final-8). This is within the insertion limit of 600 ps,
-with a skew of 77.4 ps at SS and 57.8 ps at FF against the limit of 100 ps.
-The four partition ``clk`` pins lie within 10.0 ps of each other at SS. TT
-was not timed flat.
+driver on ``clk``, no register is later than 553.7 ps at SS and 350.9 ps at
+FF (late arrivals, top-final-9). This is within the insertion limit of 600 ps,
+with a skew of 78.9 ps at SS and 55.2 ps at FF against the limit of 100 ps.
+The four partition ``clk`` pins lie within 11.6 ps of each other at SS and
+10.2 ps at FF. TT was not timed flat.
 
 The views carry the ``clk`` latency without OCV as ``min_clock_tree_path``
-and ``max_clock_tree_path``. Note that the minimum at SS (226.4 ps) is far
+and ``max_clock_tree_path``. Note that the minimum at SS (230.0 ps) is far
 below the earliest register in the table. On top-final-7 the minimum stopped
 at the clock pin of a partition, because the timing-model writer leaves out
 the latency inside a partition when a partition pin is the earliest sink.
@@ -159,8 +158,8 @@ Port timing
 
 Every budget is an external delay, counted from the mean clock arrival at the
 macro's registers on that clock. In the SDC this arrival is the clock pin of
-one register near the mean (``u_pipe0.rsp_data[0][2]_reg`` on ``clk`` and
-``apb_rdata[10]_reg`` on ``pclk`` in top-final-8). Every minimum delay is 0.
+one register near the mean (``u_multiplier.operand_b[3]_reg`` on ``clk`` and
+``apb_rdata[20]_reg`` on ``pclk`` in top-final-9). Every minimum delay is 0.
 The macro's timing assumes a ``BUFx2_ASAP7_75t_L`` on every input and 10 fF
 on every output.
 
@@ -281,15 +280,15 @@ the only flops outside the chains.
    * - 4N to 4N+3 (partition ``N``)
      - ``clk``
      - 997
-     - inside ``u_dacN`` (dac-final-8)
+     - inside ``u_dacN`` (dac-final-9)
    * - 16 and 17
      - ``clk``
      - 2,757 and 2,756
-     - the top's logic, west and east half (top-final-8)
+     - the top's logic, west and east half (top-final-9)
    * - 18
      - ``pclk``
      - 86
-     - the APB bridge (top-final-8)
+     - the APB bridge (top-final-9)
 
 A full load takes 2,757 shift cycles, set by chain 16.
 
@@ -317,11 +316,11 @@ everything between your supply and the macro's bump points. Figures are at TT
      - limit
      - VDD
      - VSS
-   * - partition (dac-final-8)
+   * - partition (dac-final-9)
      - 1%
      - 0.78% (5.45 mV)
      - 0.78% (5.45 mV)
-   * - top, from the bumps to the partitions' pins (top-final-8)
+   * - top, from the bumps to the partitions' pins (top-final-9)
      - 2%
      - 1.35% (9.42 mV)
      - 1.41% (9.84 mV)
@@ -334,8 +333,8 @@ everything between your supply and the macro's bump points. Figures are at TT
      - 0.87% (6.1 mV)
      - 0.81% (5.7 mV)
 
-One instance draws 229.5 mW at TT with the activity of the sustained
-workload (top-final-8). Of this, 80 mW is the 24 memories at the fixed 3 mW
+One instance draws 229.4 mW at TT with the activity of the sustained
+workload (top-final-9). Of this, 80 mW is the 24 memories at the fixed 3 mW
 and 4 mW that the analysis gives them, so the figure is an estimate.
 
 Routing around the macro
@@ -351,7 +350,7 @@ One track in five on M6 and M7 is kept free of wire over the whole outline,
 the partitions included: on M6 the horizontal tracks at
 y = 0.016 + 0.32 j um (j = 0 to 443), and on M7 the vertical tracks at
 x = 0.016 + 0.32 j um (j = 0 to 1679). ``scripts/check_rules.py`` counts no
-wire on them at either level (top-final-8 and dac-final-8). The neighbouring tracks, 0.064 um away, can
+wire on them at either level (top-final-9 and dac-final-9). The neighbouring tracks, 0.064 um away, can
 carry the macro's wires and straps, so a wire on a reserved track must have
 the minimum width of 0.032 um and be centred on the track. Because the
 abstract obstructs these tracks too, add your DAC buses over the macro as

@@ -267,3 +267,70 @@ views' slew by 4.9 to 5.7 ps, so the views would be written again at the
 measured slews on the next rebuild; they were not, because that changes the
 partition's views and with them every stage of the top.
 ``scripts/view_arcs.tcl`` was not run on top-final-8.
+
+On top-final-9
+--------------
+
+The views of dac-final-9 were written at the mean slews measured on
+top-final-8 (SS 69.9, FF 60.4, TT 62.8 ps). The clock tree of top-final-9 is
+new (c11c9a4), and ``scripts/partition_clock_slew.tcl`` on it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rise slew at the four ``clk`` pins
+     - slew the views were written with
+     - arrival at the pins
+   * - SS
+     - 64.7 to 67.7 ps (mean 65.8)
+     - 69.9 ps
+     - 255.4 to 267.1 ps
+   * - FF
+     - 55.4 to 58.9 ps (mean 56.9)
+     - 60.4 ps
+     - 172.0 to 182.2 ps
+   * - TT
+     - 57.7 to 61.0 ps (mean 59.0)
+     - 62.8 ps
+     - 201.9 to 212.7 ps
+
+The four pins now agree within 3 ps of slew, and the views' slew is 3.5 to
+4.1 ps above the measured mean. The arrivals still spread by 11.7 ps at SS,
+the west pair (``u_dac0``, ``u_dac1``) later. The views were not written
+again at these slews: that changes every stage of the top once more.
+
+``scripts/view_arcs.tcl`` over the views (``VIEW=1``) and flat (``VIEW=0``)
+on top-final-9, worst slack of each group over the four partitions, view minus
+flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - hold at SS
+     - hold at FF
+     - setup at SS
+     - setup at FF
+   * - through ``cmd_*``
+     - +5.7 to +15.8 ps
+     - +5.0 to +9.4 ps
+     - +64.1 to +87.4 ps
+     - +39.8 to +54.1 ps
+   * - through ``twd_*``
+     - -34.5 to -3.4 ps
+     - -21.0 to +1.4 ps
+     - +50.4 to +112.8 ps
+     - +26.3 to +68.4 ps
+   * - through ``rsp_data[13]``
+     - +39.1 to +39.4 ps
+     - +20.2 to +20.3 ps
+     - -29.8 to -24.7 ps
+     - -14.0 to -13.8 ps
+
+The 2 ps agreement is not met, with the same pattern as on top-final-7: the
+output arc carries the late clock-to-output delay alone, so hold through
+``rsp_data[13]`` reads 20 ps (FF) and 39 ps (SS) better over the view. Flat
+hold through ``rsp_data[13]`` passes with +18.7 ps at FF (``u_dac3``) and
++41.0 ps at SS (``u_dac0``), inside the 38 ps hold uncertainty that the top's flow puts on
+the registers fed by partition outputs.

@@ -353,6 +353,35 @@ count are not measured before routing.
      - 50,734 at the route stage, 3 delay cells more
      - 75,613
      - `Rebuild with the partition clock pin on M6 <rebuild_final8.rst>`_
+   * - dac-final-9
+     - ``zcal_dac``
+     - final layout from an empty ``build/`` (``make -j2 signoff RECORD=1``
+       at 2270b57) with the clock-tree and trunk fixes and views at the
+       measured clock slews; SIGNOFF PASS in its release run
+     - +10.5 (ECO stage, extracted)
+     - 0
+     - +2.5 (FF, ECO stage, extracted)
+     - 0
+     - 0 (router, seven iterations, and the sign-off routing check)
+     - 35,276
+     - 11,507
+     - `Rebuild with the clock-tree, trunk and view fixes <rebuild_final9.rst>`_
+   * - top-final-9
+     - ``zcal_top``
+     - final layout on dac-final-9, the same build, its trunk stage on
+       5196ddf; 92 of 94 trunk nets drawn, the clock gate of the solver left
+       to the router; the kit deck passes, the routing check finds 3 markers
+       at one pair of drops
+     - +10.7 (ECO stage, extracted); +10.3 after repair at global route,
+       -9.2 routed before the ECO stage
+     - 0 (ECO stage)
+     - +0.3 (FF, ECO stage, with the 38 ps boundary uncertainty); +19.6 at
+       global route
+     - 0
+     - 0 (router, nine iterations); 3 in the sign-off routing check
+     - 50,555 at the route stage
+     - 75,613
+     - `Rebuild with the clock-tree, trunk and view fixes <rebuild_final9.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

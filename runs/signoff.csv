@@ -4,36 +4,36 @@ zcal_dac,bench_dft_pass_cycles,512
 zcal_dac,bench_fold_samples_per_cycle,4
 zcal_dac,bench_stream_end_ns,13508
 zcal_dac,bench_stream_start_ns,1199
-zcal_dac,cell_area_um2,4343.86
+zcal_dac,cell_area_um2,4344.61
 zcal_dac,core_area_um2,11507.1
 zcal_dac,dft_pass_lane_cycles,512
 zcal_dac,die_area_um2,11767.9
 zcal_dac,excepted_endpoints,1298
 zcal_dac,exceptions,8
-zcal_dac,hold_slack_ns,0.001684
+zcal_dac,hold_slack_ns,0.002526
 zcal_dac,max_delays_ns,10.909
 zcal_dac,period_ns,0.909
-zcal_dac,power_mw,48.7766
-zcal_dac,setup_slack_ns,0.012226
+zcal_dac,power_mw,48.7666
+zcal_dac,setup_slack_ns,0.010485
 zcal_dac,synth_cells,26801
 zcal_dac,timed_endpoints,17861
-zcal_dac,wire_length_um,174055
+zcal_dac,wire_length_um,173746
 zcal_top,bench_correlator_lanes,1
 zcal_top,bench_dft_pass_cycles,512
 zcal_top,bench_fold_samples_per_cycle,4
 zcal_top,bench_stream_end_ns,13508
 zcal_top,bench_stream_start_ns,1199
-zcal_top,cell_area_um2,5755.63
+zcal_top,cell_area_um2,5740.39
 zcal_top,core_area_um2,75612.9
 zcal_top,dft_pass_lane_cycles,512
 zcal_top,die_area_um2,76382.2
 zcal_top,excepted_endpoints,3812
 zcal_top,exceptions,20
-zcal_top,hold_slack_ns,6.2e-05
+zcal_top,hold_slack_ns,0.000306
 zcal_top,max_delays_ns,10.909
 zcal_top,period_ns,0.909
-zcal_top,power_mw,229.478
-zcal_top,setup_slack_ns,0.018113
+zcal_top,power_mw,229.386
+zcal_top,setup_slack_ns,0.010716
 zcal_top,synth_cells,35149
 zcal_top,timed_endpoints,26554
-zcal_top,wire_length_um,320419
+zcal_top,wire_length_um,325180
