@@ -245,5 +245,11 @@ wrote the same database, so no later stage ran. The views check passed 15 of
 15 items and failed as it must on the renamed LEF pin. ``runs/rules_report.txt``
 holds the rule report of both final layouts.
 
-Not run on this build: the CI rehearsal from a fresh clone, and a top built on
-the trunk stage's wider search.
+The release runs gave SIGNOFF PASS for the partition (30 passed) and SIGNOFF
+FAIL for the top (29 passed; ``mutants`` at 25 of 30 and ``routing`` with the
+3 markers above; ``drc``, ``lvs`` and ``levels`` pass). A CI rehearsal from a
+fresh clone of abcc2ad with an empty ``HOME`` passed 17 of 17 steps in about
+11 minutes.
+
+Not run: a top built on the trunk stage's wider search (e30c7d1), and a fix
+for the touching drops of ``clock_pad_111_net``.
