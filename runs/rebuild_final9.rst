@@ -200,11 +200,14 @@ The top's routing check finds 3 end-of-line keep-out markers on M5 at
 x = 224.59 to 224.62 um, y = 15.90 um, all on ``clock_pad_111_net``. The net
 has two pins in adjacent rows, ``clock_pad_111/Y`` and
 ``clkbuf_leaf_33_u_solver.gated_clk/A``, and the trunk stage drew a full
-drop to each. Under 5196ddf two drops of one net may touch; these two touch on
-M5 and leave a line end inside the keep-out of the other. The kit deck passes
-the top (``drc`` 3 of 3), and the two drop pairs of top-final-8 are gone. The
-stage must keep such pieces apart or draw one drop for both pins; that is not
-done.
+drop to each. Under 5196ddf two drops of one net may touch. A scratch run of
+the trunk stage on this build's clock tree with that allowance removed (every
+shape of two drops of one net kept apart unless identical) drew 94 of 94 nets
+and the same shapes at these two pins, so the markers do not come from two
+drops touching. Which shape ends there (a drop piece, a minimum-area patch or
+the router's wire) is not traced, and the allowance was left as it is. The
+kit deck passes the top (``drc`` 3 of 3), and the two drop pairs of
+top-final-8 are gone.
 
 The project's own checks, from the same step:
 
@@ -252,4 +255,4 @@ fresh clone of abcc2ad with an empty ``HOME`` passed 17 of 17 steps in about
 11 minutes.
 
 Not run: a top built on the trunk stage's wider search (e30c7d1), and a fix
-for the touching drops of ``clock_pad_111_net``.
+for the markers at ``clock_pad_111_net``, whose cause is not traced.
