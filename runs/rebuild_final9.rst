@@ -204,10 +204,14 @@ drop to each. Under 5196ddf two drops of one net may touch. A scratch run of
 the trunk stage on this build's clock tree with that allowance removed (every
 shape of two drops of one net kept apart unless identical) drew 94 of 94 nets
 and the same shapes at these two pins, so the markers do not come from two
-drops touching. Which shape ends there (a drop piece, a minimum-area patch or
-the router's wire) is not traced, and the allowance was left as it is. The
-kit deck passes the top (``drc`` 3 of 3), and the two drop pairs of
-top-final-8 are gone.
+drops touching, and the allowance was left as it is. The net's wire in the
+final database shows the cause: the net is a short M7 bus at x = 224.592 um,
+and both drops run on one M5 track (x = 224.604 um), one from y = 15.824 to
+15.852 um and the other from 15.952 to 15.996 um, so their line ends face each
+other about 0.1 um apart between via centres. The trunk stage tests a drop's
+clearance but no end-of-line spacing; for two drops of one net it could join
+the two pieces. The kit deck passes the top (``drc`` 3 of 3), and the two drop
+pairs of top-final-8 are gone.
 
 The project's own checks, from the same step:
 
@@ -255,4 +259,4 @@ fresh clone of abcc2ad with an empty ``HOME`` passed 17 of 17 steps in about
 11 minutes.
 
 Not run: a top built on the trunk stage's wider search (e30c7d1), and a fix
-for the markers at ``clock_pad_111_net``, whose cause is not traced.
+for the facing line ends at ``clock_pad_111_net``.

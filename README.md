@@ -11,7 +11,7 @@ The clock-trunk rule is the specification's: the trunk is every clock net that r
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
-| `zcal_top` | routing check | 3 end-of-line keep-out markers on M5 at one pair of trunk drops of `clock_pad_111_net` (x = 224.6 um, y = 15.9 um); the kit deck passes | open: where the trunk stage drew drops to two pins of the net in adjacent rows; a trunk-stage trial that keeps two drops of one net apart drew the same shapes, so the shape that ends there is not yet traced |
+| `zcal_top` | routing check | 3 end-of-line keep-out markers on M5 at one pair of trunk drops of `clock_pad_111_net` (x = 224.6 um, y = 15.9 um); the kit deck passes | open: two drops of the net to pins in adjacent rows run on one M5 track with their line ends facing each other; the trunk stage tests clearance but no end-of-line spacing; not yet fixed |
 | `zcal_top` | rule check (own check), trunk segments below the trunk layers | 26, all on the input and output nets of the solver's clock gate, which the trunk stage left to the router | fixed in the trunk stage after the build (a wider search for the gate's place; 94 of 94 trunk nets drawn on this build's clock tree in a scratch run, partition unchanged); needs the top rebuilt |
 
 The top's release run gives SIGNOFF FAIL with 29 items passed and mutants and routing failed ([runs/zcal_top_release_final9.txt](runs/zcal_top_release_final9.txt)). Release 1.0 is therefore not declared.
