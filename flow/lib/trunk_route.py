@@ -42,6 +42,12 @@ QUIET_LENGTH = 1000
 # the pin it lands on.
 WIDE_SPACING = {layer: 72 for layer in TRUNK}
 MIN_WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32}
+# End-of-line keep-out of the tech LEF (LEF58_EOLKEEPOUT) by layer, in dbu: how far ahead of a minimum-width
+# line end, and how far beside its sides, another shape's metal may not stand. The clearance above falls
+# short of it ahead of a line end: two drops of one net on one M5 track, 46 dbu apart end to end, broke it on
+# top-final-9.
+EOL_KEEPOUT = {"M1": (31, 0), "M2": (31, 13), "M3": (31, 13), "M4": (48, 25), "M5": (48, 25), "M6": (48, 33),
+               "M7": (48, 33)}
 # Room between via cuts on the trunk layers, centre to centre, in dbu
 CUT_ROOM = 100
 # Room between the cuts of two drops to different pins of one net, centre to centre, in dbu, by the
@@ -82,8 +88,9 @@ class Shapes:
     """Shapes by layer in square bins, each with its owner: a net name, (net name, pin name) for a pin's
     drop, or None for a blockage."""
 
-    def __init__(self):
+    def __init__(self, horizontal):
         self.bins = defaultdict(list)
+        self.horizontal = horizontal
 
     def keys(self, layer, box):
         for bx in range(box[0] // BIN, box[2] // BIN + 1):
@@ -105,7 +112,8 @@ class Shapes:
     def clash(self, layer, box, owner, margin, wires_only=False):
         """Whether a foreign shape comes nearer than margin, or than the layer's spacing for a blockage.
         With wires_only, only signal and clock wires longer than a via pad count."""
-        reach = max(margin, WIDE_SPACING.get(layer, 0))
+        ahead, beside = EOL_KEEPOUT[layer] if margin > 0 else (0, 0)
+        reach = max(margin, WIDE_SPACING.get(layer, 0), ahead)
         grown = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
         for key in self.keys(layer, grown):
             for other, other_owner, wire in self.bins.get(key, ()):
@@ -125,7 +133,20 @@ class Shapes:
                             and other[3] >= box[1]:
                         continue
                     return True
+                if wire is True and self.end_facing(layer, box, other, ahead, beside):
+                    return True
         return False
+
+    def end_facing(self, layer, box, other, ahead, beside):
+        """Whether two shapes on one layer stand end to end, apart but closer than the keep-out ahead of a line
+        end, and within its reach beside the line."""
+        if self.horizontal[layer]:
+            along = max(other[0] - box[2], box[0] - other[2])
+            across = max(other[1] - box[3], box[1] - other[3])
+        else:
+            along = max(other[1] - box[3], box[1] - other[3])
+            across = max(other[0] - box[2], box[0] - other[2])
+        return 0 < along < ahead and across < beside
 
 
 def main():
@@ -219,7 +240,7 @@ def main():
     print(f"trunk_route: {fixed} cells fixed", flush=True)
 
     # Collect what the drawing must keep clear of: supply wires, obstructions, macro shapes
-    shapes = Shapes()
+    shapes = Shapes(horizontal)
     via_margin = 0
     for net in block.getNets():
         for swire in net.getSWires():
