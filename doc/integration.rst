@@ -9,7 +9,7 @@ inner hierarchy. The ports and registers are specified in the Interface
 specification.
 
 Figures taken from the layout name the run that they come from, as listed in
-``runs/runs.rst``. The figures are from runs top-final-9 and dac-final-9.
+``runs/runs.rst``. The figures are from runs top-final-10 and dac-final-9.
 The partition is signed off; the top is not yet. Its open items stand in
 ``signoff/pending``, and none of them changes a pin or a budget of the macro.
 
@@ -32,7 +32,7 @@ Pin map
 
 Every signal pin is a 0.024 um by 0.3 um shape at the outline, centred on a
 track of its layer. Positions are the pin centres along the edge, from
-top-final-9 (the abstract is the same as top-final-8's).
+top-final-10 (the abstract is the same as top-final-8's).
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ Clocks
 ``clk``. In scan shift both run at 10 ns. ``clk`` enters at the southwest
 corner into one root buffer, which drives the trunk to the partitions and the
 delay chain of the top's own register trees. The table gives the pins as the
-timing views see them, from top-final-9 on dac-final-9.
+timing views see them, from top-final-10 on dac-final-9.
 
 .. list-table::
    :header-rows: 1
@@ -109,29 +109,29 @@ timing views see them, from top-final-9 on dac-final-9.
      - 2.61
      - 2.88
    * - ``clk`` latency to the earliest register, early OCV (ps)
-     - 415.5
-     - 316.1
-     - 256.6
+     - 413.1
+     - 315.1
+     - 255.9
    * - ``clk`` latency to the latest register, late OCV (ps)
-     - 545.4
-     - 414.7
-     - 343.4
+     - 539.6
+     - 414.9
+     - 344.0
    * - mean ``clk`` arrival at the top's registers (ps)
-     - 519.6
-     - 393.4
-     - 322.1
+     - 515.1
+     - 388.6
+     - 316.9
    * - ``pclk`` slew at the pin assumed by the views (ps)
      - 58
      - 42
      - 33
    * - ``pclk`` pin capacitance (fF)
-     - 13.12
-     - 13.30
-     - 13.57
+     - 12.78
+     - 12.96
+     - 13.24
    * - mean ``pclk`` arrival at its registers (ps)
-     - 109.2
-     - 85.5
-     - 73.0
+     - 109.5
+     - 85.7
+     - 73.3
 
 The slews are those that a ``BUFx2_ASAP7_75t_L`` gives at each pin, which is
 the driver that the macro's sign-off assumes. Drive the pins with about these
@@ -140,11 +140,11 @@ slews, or write the views again at yours, which are set at the top of
 the partitions' timing views.
 
 Timed flat from the netlists and parasitics of both levels, with the sign-off
-driver on ``clk``, no register is later than 553.7 ps at SS and 350.9 ps at
-FF (late arrivals, top-final-9). This is within the insertion limit of 600 ps,
-with a skew of 78.9 ps at SS and 55.2 ps at FF against the limit of 100 ps.
-The four partition ``clk`` pins lie within 11.6 ps of each other at SS and
-10.2 ps at FF. TT was not timed flat.
+driver on ``clk``, no register is later than 547.9 ps at SS and 351.5 ps at
+FF (late arrivals, top-final-10). This is within the insertion limit of 600 ps,
+with a skew of 75.9 ps at SS and 56.5 ps at FF against the limit of 100 ps.
+The four partition ``clk`` pins lie within 14.6 ps of each other at SS and
+12.8 ps at FF. TT was not timed flat.
 
 The views carry the ``clk`` latency without OCV as ``min_clock_tree_path``
 and ``max_clock_tree_path``. Note that the minimum at SS (230.0 ps) is far
@@ -158,8 +158,8 @@ Port timing
 
 Every budget is an external delay, counted from the mean clock arrival at the
 macro's registers on that clock. In the SDC this arrival is the clock pin of
-one register near the mean (``u_multiplier.operand_b[3]_reg`` on ``clk`` and
-``apb_rdata[20]_reg`` on ``pclk`` in top-final-9). Every minimum delay is 0.
+one register near the mean (``u_solver.accumulator[15]_reg`` on ``clk`` and
+``req_wdata[29]_reg`` on ``pclk`` in top-final-10). Every minimum delay is 0.
 The macro's timing assumes a ``BUFx2_ASAP7_75t_L`` on every input and 10 fF
 on every output.
 
@@ -284,11 +284,11 @@ the only flops outside the chains.
    * - 16 and 17
      - ``clk``
      - 2,757 and 2,756
-     - the top's logic, west and east half (top-final-9)
+     - the top's logic, west and east half (top-final-10)
    * - 18
      - ``pclk``
      - 86
-     - the APB bridge (top-final-9)
+     - the APB bridge (top-final-10)
 
 A full load takes 2,757 shift cycles, set by chain 16.
 
@@ -320,7 +320,7 @@ everything between your supply and the macro's bump points. Figures are at TT
      - 1%
      - 0.78% (5.45 mV)
      - 0.78% (5.45 mV)
-   * - top, from the bumps to the partitions' pins (top-final-9)
+   * - top, from the bumps to the partitions' pins (top-final-10)
      - 2%
      - 1.35% (9.42 mV)
      - 1.41% (9.84 mV)
@@ -334,7 +334,7 @@ everything between your supply and the macro's bump points. Figures are at TT
      - 0.81% (5.7 mV)
 
 One instance draws 229.4 mW at TT with the activity of the sustained
-workload (top-final-9). Of this, 80 mW is the 24 memories at the fixed 3 mW
+workload (top-final-10). Of this, 80 mW is the 24 memories at the fixed 3 mW
 and 4 mW that the analysis gives them, so the figure is an estimate.
 
 Routing around the macro
@@ -350,7 +350,7 @@ One track in five on M6 and M7 is kept free of wire over the whole outline,
 the partitions included: on M6 the horizontal tracks at
 y = 0.016 + 0.32 j um (j = 0 to 443), and on M7 the vertical tracks at
 x = 0.016 + 0.32 j um (j = 0 to 1679). ``scripts/check_rules.py`` counts no
-wire on them at either level (top-final-9 and dac-final-9). The neighbouring tracks, 0.064 um away, can
+wire on them at either level (top-final-10 and dac-final-9). The neighbouring tracks, 0.064 um away, can
 carry the macro's wires and straps, so a wire on a reserved track must have
 the minimum width of 0.032 um and be centred on the track. Because the
 abstract obstructs these tracks too, add your DAC buses over the macro as

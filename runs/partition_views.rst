@@ -334,3 +334,65 @@ output arc carries the late clock-to-output delay alone, so hold through
 hold through ``rsp_data[13]`` passes with +18.7 ps at FF (``u_dac3``) and
 +41.0 ps at SS (``u_dac0``), inside the 38 ps hold uncertainty that the top's flow puts on
 the registers fed by partition outputs.
+
+On top-final-10
+---------------
+
+top-final-10 is top-final-9 redone from its trunk stage on the same clock
+tree and the same partition views. ``scripts/partition_clock_slew.tcl``, one
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - rise slew at the four ``clk`` pins
+     - slew the views were written with
+     - arrival at the pins
+   * - SS
+     - 64.5 to 67.6 ps (mean 65.7)
+     - 69.9 ps
+     - 252.7 to 267.3 ps
+   * - FF
+     - 55.1 to 58.7 ps (mean 56.8)
+     - 60.4 ps
+     - 169.9 to 182.8 ps
+   * - TT
+     - 57.5 to 60.9 ps (mean 59.0)
+     - 62.8 ps
+     - 199.6 to 213.3 ps
+
+The slews agree with top-final-9's within 0.2 ps; the views' slew is still
+3.6 to 4.2 ps above the measured mean. The arrivals spread 14.6 ps at SS, 3
+ps more than on top-final-9, the west pair later again.
+
+``scripts/view_arcs.tcl`` over the views (``VIEW=1``) and flat (``VIEW=0``),
+worst slack of each group over the four partitions, view minus flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - hold at SS
+     - hold at FF
+     - setup at SS
+     - setup at FF
+   * - through ``cmd_*``
+     - +3.2 to +15.8 ps
+     - +3.8 to +9.4 ps
+     - +85.0 to +107.7 ps
+     - +48.5 to +64.3 ps
+   * - through ``twd_*``
+     - -33.7 to -2.3 ps
+     - -19.8 to +1.4 ps
+     - +51.7 to +103.7 ps
+     - +23.8 to +70.9 ps
+   * - through ``rsp_data[13]``
+     - +39.2 to +39.4 ps
+     - +20.2 ps
+     - -29.8 to -24.7 ps
+     - -14.0 to -13.7 ps
+
+The 2 ps agreement is still not met, in the same pattern. Flat hold through
+``rsp_data[13]`` passes with +18.2 ps at FF (``u_dac3``) and +41.8 ps at SS
+(``u_dac0``), inside the 38 ps boundary hold uncertainty.

@@ -382,6 +382,21 @@ count are not measured before routing.
      - 50,555 at the route stage
      - 75,613
      - `Rebuild with the clock-tree, trunk and view fixes <rebuild_final9.rst>`_
+   * - top-final-10
+     - ``zcal_top``
+     - final layout on dac-final-9, the build of top-final-9 redone from the
+       top's trunk stage at b506066 (wider drop search, end-of-line keep-out
+       between drawn shapes); 94 of 94 trunk nets drawn
+     - +14.3 (ECO stage, extracted); +5.7 after repair at global route,
+       +1.6 routed before the ECO stage
+     - 0 (ECO stage)
+     - +0.9 (FF, ECO stage, with the 38 ps boundary uncertainty); +19.7 at
+       global route
+     - 0
+     - 0 (router, eight iterations, and the sign-off routing check)
+     - 50,562 at the route stage
+     - 75,613
+     - `Top rebuilt from its trunk stage with the drop fixes <rebuild_final10.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

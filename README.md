@@ -2,43 +2,41 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_top, top-final-9](runs/images/zcal_top_final.png)
+![Final zcal_top, top-final-10](runs/images/zcal_top_final.png)
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-**`zcal_dac` is signed off; `zcal_top` is not.** The final layouts are dac-final-9 and top-final-9, from one `make -j2 signoff RECORD=1` from an empty `build/` at 2270b57, the top's trunk stage on 5196ddf ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)). The partition's release run gives SIGNOFF PASS with 30 items passed ([runs/zcal_dac_release_final9.txt](runs/zcal_dac_release_final9.txt)). The flat design passes setup and hold at SS and FF in both modes, insertion delay and skew; the partition's rule check counts zero on all three rules. The open items, each in `signoff/pending` with its cause:
+**`zcal_dac` is signed off; `zcal_top` is not.** The final layouts are dac-final-9, from one `make -j2 signoff RECORD=1` from an empty `build/` at 2270b57 ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)), and top-final-10, the same build redone by `make -j2 signoff RECORD=1` from the top's trunk stage at b506066 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)); the partition's stages wrote the same database and did not run again. The partition's release run gives SIGNOFF PASS with 30 items passed ([runs/zcal_dac_release_final9.txt](runs/zcal_dac_release_final9.txt)). The flat design passes setup and hold at SS and FF in both modes, insertion delay and skew; the rule check counts zero on all three rules at both levels, and the top's routing check and kit deck are clean. The open item, in `signoff/pending` with its cause:
 
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
-| `zcal_top` | routing check | 3 end-of-line keep-out markers on M5 at one pair of trunk drops of `clock_pad_111_net` (x = 224.6 um, y = 15.9 um); the kit deck passes | open: two drops of the net to pins in adjacent rows run on one M5 track with their line ends facing each other; the trunk stage tests clearance but no end-of-line spacing; not yet fixed |
-| `zcal_top` | rule check (own check), trunk segments below the trunk layers | 26, all on the input and output nets of the solver's clock gate, which the trunk stage left to the router | fixed in the trunk stage after the build (a wider search for the gate's place; 94 of 94 trunk nets drawn on this build's clock tree in a scratch run, partition unchanged); needs the top rebuilt |
 
-The top's release run gives SIGNOFF FAIL with 29 items passed and mutants and routing failed ([runs/zcal_top_release_final9.txt](runs/zcal_top_release_final9.txt)). Release 1.0 is therefore not declared.
+The top's release run gives SIGNOFF FAIL with 30 items passed and the mutant check failed ([runs/zcal_top_release_final10.txt](runs/zcal_top_release_final10.txt)). Release 1.0 is therefore not declared.
 
 ## Targets and results
 
-Every figure is from dac-final-9 and top-final-9, the build at 2270b57 (the top's trunk stage on 5196ddf), from the sign-off step of that build or, for mutant and coverage figures, the release runs. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
+Every figure is from dac-final-9 and top-final-10 (the build of 2270b57, the top redone from its trunk stage at b506066), from the sign-off step of that build or, for mutant and coverage figures, the release runs. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.5 ps, `zcal_top` +10.7 ps; flat design +10.7 ps | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +2.5 ps, `zcal_top` +0.3 ps, sign-off; flat design +0.3 ps at FF and +20.0 ps at SS in both modes | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.5 ps, `zcal_top` +14.3 ps; flat design +12.9 ps | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +2.5 ps, `zcal_top` +0.9 ps, sign-off; flat design +0.9 ps at FF and +20.0 ps at SS in both modes | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.0%, `zcal_top` 98.7% and 97.4% | sign-off |
 | mutants caught | 85%, 70% in control logic | `zcal_dac` 86.7% and 85% on its main bench alone, `zcal_top` 83.3% and 85% (open) | sign-off release runs; [runs/mutants.rst](runs/mutants.rst) |
 | cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`) | sign-off |
 | clock fanout | at most 20 | met at both levels | sign-off |
-| SLVT share per level | at most 32% | 12.5% (`zcal_dac`), 9.4% (`zcal_top`) | `scripts/check_floorplan.tcl` |
+| SLVT share per level | at most 32% | 12.5% (`zcal_dac`), 9.6% (`zcal_top`) | `scripts/check_floorplan.tcl` |
 | partition utilization | starts at 54% | 54.0% at the floorplan, 59.7% with padding in the final layout | sign-off; `scripts/check_floorplan.tcl` |
 | register within 10 um of each partition port | every port | worst 8.2 um | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay, any flop of the flat design | at most 600 ps | 553.7 ps at SS, 350.9 ps at FF; partition `clk` pins within 11.6 ps at SS | `scripts/check_clock.tcl` (flat) |
-| skew across all flops of the flat design | at most 100 ps | 78.9 ps at SS, 55.2 ps at FF | `scripts/check_clock.tcl` |
+| insertion delay, any flop of the flat design | at most 600 ps | 547.9 ps at SS, 351.5 ps at FF; partition `clk` pins within 14.6 ps at SS | `scripts/check_clock.tcl` (flat) |
+| skew across all flops of the flat design | at most 100 ps | 75.9 ps at SS, 56.5 ps at FF | `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%, `zcal_top` 1.41% (9.84 mV, the worse of VDD and VSS) | sign-off |
-| manufacturability rule check | zero counts | `zcal_dac` 0 on all three rules; `zcal_top` 26 trunk segments below the trunk layers on two nets left to the router (open), 0 on the other rules, and no unlisted clock net over 50 um at either level | `scripts/check_rules.py`, [runs/rules_report.txt](runs/rules_report.txt) |
-| DRC and LVS | kit decks | `zcal_dac`: DRC, LVS and the sign-off routing check clean. `zcal_top`: DRC and LVS clean, 3 routing-check markers at one pair of trunk drops (open) | sign-off |
+| manufacturability rule check | zero counts | 0 on all three rules at both levels (`zcal_top`: 94 trunk nets, 2,658 segments and patches below the trunk layers examined), and no unlisted clock net over 50 um at either level | `scripts/check_rules.py`, [runs/rules_report.txt](runs/rules_report.txt) |
+| DRC and LVS | kit decks | DRC, LVS and the sign-off routing check clean at both levels | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
@@ -73,7 +71,7 @@ The stages can also be run one by one, with outputs in `build/zcal_dac/` and `bu
 
 `dac-trunk` and `top-trunk` classify the clock trunk after the tree and draw it as fixed wires (`flow/lib/trunk_route.py`, report in `build/LEVEL/reports/trunk.txt`). `top-eco` swaps cell flavours on the routed top to close setup and slew (`flow/zcal_top/eco.tcl`), and the top's final layout is built from its result. With `RECORD=1`, `make signoff` also writes the sign-off figures to `runs/signoff.csv`, which `signoff run --record` keeps for later runs to be compared with.
 
-On the build of 2270b57 (dac-final-9 and top-final-9), the partition took 34 minutes from an empty `build/` to its views on 6 threads (routing 27 of them), the top 136 minutes from its floorplan to the end of its route stage on 10 threads (routing 111, beside other runs), its ECO, final and GDS stages 4 minutes, and the sign-off step 45 minutes: 221 minutes from the start to the end of the sign-off step ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)). Earlier builds on slower machines took up to 2.5 times as long ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)).
+On the build of 2270b57 (dac-final-9 and top-final-9), the partition took 34 minutes from an empty `build/` to its views on 6 threads (routing 27 of them), the top 136 minutes from its floorplan to the end of its route stage on 10 threads (routing 111, beside other runs), its ECO, final and GDS stages 4 minutes, and the sign-off step 45 minutes: 221 minutes from the start to the end of the sign-off step ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)). The top, redone from its trunk stage on that build (top-final-10), took 153 minutes to the end of the sign-off step: trunk 14, route 95, ECO to GDS 4, views 1.5 and sign-off 39 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)). Earlier builds on slower machines took up to 2.5 times as long ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)).
 
 Two more targets read the final layouts:
 
