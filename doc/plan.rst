@@ -505,40 +505,40 @@ the partitions' total latency.
 
    * - budget
      - value
-     - measured at SS (FF), top-final-7
+     - measured at SS (FF), top-final-10
    * - root to partition ``clk`` pin
      - 260 ps
-     - 254.3 to 264.4 ps (171.9 to 180.9 ps)
+     - 254.2 to 268.8 ps (171.9 to 184.7 ps)
    * - partition pin to its flops
      - 200 ps
-     - 221.0 to 275.0 ps
+     - 217.8 to 271.7 ps
    * - insertion to any flop
      - at most 600 ps, planned 460 ps
-     - 560.1 ps (350.9 ps)
+     - 547.9 ps (351.5 ps)
    * - skew inside a partition
      - 35 ps
-     - 54.0 ps (38.4 ps), over the budget
+     - 53.6 ps (39.3 ps), over the budget
    * - partition pins against each other, at SS and FF
      - 15 ps
-     - 10.1 ps (9.0 ps)
+     - 14.6 ps (12.8 ps)
    * - top registers against the partitions' registers
      - 35 ps
-     - 38.9 ps between the means (9.4 ps), over the budget at SS
+     - 26.9 ps between the means (1.4 ps)
    * - margin
      - 15 ps
      -
    * - skew across all flops
      - at most 100 ps (35 + 15 + 35 + 15)
-     - 85.1 ps (52.6 ps)
+     - 75.9 ps (56.5 ps)
 
 The budgets were estimates before the first clock tree; the measured column
-is from ``scripts/check_clock.tcl`` with ``FLAT=1`` on top-final-7 with
-dac-final-7. The skew inside a partition exceeds its 35 ps, and the top's
-registers arrive 38.9 ps after the partitions' at SS; the total stays under
-100 ps because the partition pins arrive within 10.1 ps. That spread was
-0.5 ps on top-final-6: the trunk's centre buffer now stands 7.6 um east of
-the midpoint between the branch buffers, so the west pair arrives later. The
-600 ps cap leaves 40 ps above the measured insertion at SS. The port registers of each level
+is from ``scripts/check_clock.tcl`` with ``FLAT=1`` on top-final-10 with
+dac-final-9. The skew inside a partition exceeds its 35 ps. The total stays
+under 100 ps because the partition pins arrive within 14.6 ps of each other
+and the top's registers 26.9 ps after the partitions' at SS. The pins were
+0.5 ps apart on top-final-6; the trunk's centre buffer has since stood east
+of the midpoint between the branch buffers, so the west pair arrives later.
+The 600 ps cap leaves 52 ps above the measured insertion at SS. The port registers of each level
 are held to within 30 ps of the level's mean clock arrival, which meets the
 sign-off timing window for port registers on ASAP7.
 
