@@ -53,8 +53,11 @@ No input sequence at the top's ports makes any of the top's five survivors
 change an output, as read from the RTL:
 
 * DAC 1's bank read enable held high. The extra reads on cycles without a
-  valid sample read the address that the next valid cycle reads again, and
-  the fold lane and the correlator use only data tagged by a valid cycle.
+  valid sample read the current address (after ``obs_start`` the next valid
+  read is address 0, not that one). The fold lane captures read data only one
+  edge after a valid-cycle read. The extra data does reach the correlator's
+  multiply pipeline in unused slots, but the accumulators are clocked only by
+  the slots of valid samples, so it is never added.
 * The solver's ``step`` cleared in WAIT_CMAC instead of SCALE. WAIT_CMAC is
   the only way into SCALE, nothing is issued in either state, and ``step`` is
   0 on entry to PRODUCT either way.
@@ -107,3 +110,39 @@ Times: the top's mutants check took 18.6 minutes and the partition's 11.2
 minutes at ``-j 2``; the bench with coverage 3.6 minutes per configuration.
 Coverage after the change: ``zcal_top`` 98.7% of lines and 97.4% of branches,
 ``zcal_dac`` 99.4% and 98.7% (99.4% and 98.0% by the main bench alone).
+
+A third look on top-final-10
+----------------------------
+
+The release run on top-final-10 left the same five survivors. Each was then
+built again by hand in a scratch copy of the RTL (survivors 0 and 20 in all
+four partitions, which gives them more chances to show) with the command's
+own simulator line, and every top output (trims and strobes, tone, APB read
+data and error, ``irq``) was traced. The scratch models and traces are not
+part of the project.
+
+* All twelve bench runs gave traces identical to the unmodified RTL for every
+  mutant.
+* Random episodes (40 per seed, 13 seeds for survivors 20, 26 and 29, 7 for 0
+  and 6) mixed short pass time-outs, stopped streams, short and long records,
+  core reset pulses, and commands written back to back or just after ``irq``
+  (``LOAD_TWIDDLE``, MEASURE, RUN, COMMIT_TRIMS, CLEAR_ERRORS). The traces
+  were identical in every case.
+* A monitor on the unmodified RTL saw no twiddle write into a busy partition,
+  and ``gather_done`` outside READ_WAIT once, in TRIMS after an abort, with
+  both timers already stopped.
+
+The arguments above hold, with two additions. For survivor 6, the mutant's
+``step`` changes the solver's operand outputs during WAIT_CMAC while the
+complex MAC uses the shared multiplier, but the multiplier takes the solver's
+operands only on ``solver_issue``, so the change never reaches it. For
+survivor 20, the argument depends on the abort path (CANCEL to all four
+partitions, then 24 trim writes and the commit, about 26 cycles before
+``STATUS.BUSY`` falls) being longer than CANCEL takes to clear a partition
+(about 6 cycles), and on CANCEL never being refused. That is a weak point
+rather than a proof. The specification's promise that a twiddle write into a
+busy partition is dropped and flagged can be tested only by the partition's
+own bench, which the release bar does not count. The bench was not changed,
+and the top stays at 25 of 30. The mutant check took 535 s at ``-j 12`` in the
+release run.
+
