@@ -165,26 +165,20 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
-# In shift the scan enable is held at 1, which turns off the D input checks of every scan flop, and the
-# test enables of the clock gates are driven by test_mode, which is left free here but has no timing of
-# its own. Those endpoints are explained by the mode and leave the list.
+# In shift the test enables of the clock gates are driven by test_mode, which is left free here but has
+# no timing of its own. Those endpoints are explained by the mode and leave the list.
 set key "unconstrained endpoints"
 if {[dict exists $problems $key]} {
   set unexplained {}
-  set explained 0
   set gates 0
   foreach name [dict get $problems $key] {
-    set enable [get_pins -quiet [regsub {/D$} $name /SE]]
-    if {[string match */D $name] && [llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
-      incr explained
-    } elseif {$mode eq "shift" && [string match */SE $name] && [llength [set gate [get_pins -quiet $name]]]
-              && [string match ICG* [get_property [get_cells -of_objects $gate] ref_name]]} {
+    if {$mode eq "shift" && [string match */SE $name] && [llength [set gate [get_pins -quiet $name]]]
+        && [string match ICG* [get_property [get_cells -of_objects $gate] ref_name]]} {
       incr gates
     } else {
       lappend unexplained $name
     }
   }
-  puts "info  $explained data inputs of scan flops unconstrained because the scan enable is held at 1"
   puts "info  $gates clock gate test enables unconstrained because test_mode is left free in shift"
   dict unset problems $key
   if {[llength $unexplained]} {

@@ -50,50 +50,56 @@ reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n 
 # Port budgets of the partition, derived from the top's in flow/constraints/zcal_dac_func.sdc
 [[timing.port]]
 name = "obs*"
-input_ns = [0.0, 0.44]
+input_ns = [-0.035, 0.47]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "trim*"
-output_ns = [0.0, 0.48]
+output_ns = [-0.035, 0.51]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "twd*"
-input_ns = [0.0, 0.30]
+input_ns = [-0.035, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cmd*"
-input_ns = [0.0, 0.30]
+input_ns = [-0.035, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "rsp*"
-output_ns = [0.0, 0.30]
+output_ns = [-0.035, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "sts*"
-output_ns = [0.0, 0.30]
+output_ns = [-0.035, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Scan ports, in every mode: the chains enter and leave at the south edge
+# Scan ports, in every mode: the chains and the scan enable enter and leave at the south edge
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.0, 0.5]
+input_ns = [-0.035, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.3]
+output_ns = [-0.035, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [-0.035, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

@@ -96,6 +96,14 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# The scan enable, timed in shift only
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # In shift mode the functional ports keep their functional budgets
 [[timing.port]]
 name = "obs*"

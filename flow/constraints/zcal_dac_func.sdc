@@ -24,40 +24,45 @@ set_load 10 [all_outputs]
 # Fanout limit, so that repair builds trees for the scan enable and the resets instead of chains
 set_max_fanout 20 [current_design]
 
-# Functional operation holds test_mode and scan_en at 0. This removes the scan bypass of the reset
-# synchronizer, the clock gates' test enable and the scan enable's spread to every flop from timing at
-# 909 ps; the shift mode times them at 10 ns.
+# Functional operation holds test_mode and scan_en at 0, which leaves the scan bypass of the reset
+# synchronizer, the clock gates' test enable and the scan enable's spread to every flop untimed at 909 ps.
+# The shift mode times the scan enable at 10 ns. test_mode is static through a test and is timed in
+# neither mode.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 set outside [at_mean_arrival clk]
 
-# North edge: the top's 410 ps observation budget plus 30 ps for its port buffer and the wire down to this pin
+# Hold: every port's minimum is the top's 0 ps less the 35 ps by which the two levels' mean clock arrivals
+# may differ
+
+# North edge: the top's 410 ps observation budget, 35 ps by which the top's registers may be clocked after
+# this level's, and 25 ps for its port buffer and the wire down to this pin
 set north_inputs [get_ports {obs_data[*] obs_valid obs_start}]
-set_input_delay -max 440 {*}$outside $north_inputs
-set_input_delay -min 0 {*}$outside $north_inputs
+set_input_delay -max 470 {*}$outside $north_inputs
+set_input_delay -min -35 {*}$outside $north_inputs
 
-# North edge: the top's 450 ps trim budget plus 30 ps for the wire up to its pin and its port buffer
+# North edge: the top's 450 ps trim budget, the same 35 ps, and 25 ps for the wire up to its pin and its
+# port buffer
 set north_outputs [get_ports {trim_value[*] trim_update}]
-set_output_delay -max 480 {*}$outside $north_outputs
-set_output_delay -min 0 {*}$outside $north_outputs
+set_output_delay -max 510 {*}$outside $north_outputs
+set_output_delay -min -35 {*}$outside $north_outputs
 
-# South edge: the top's bus pipeline registers launch and capture within 30 um of these pins, so
-# clock-to-output, two buffers, the wire and 35 ps of skew between the levels fit in 300 ps
+# South edge: registered on both sides, with the period split between the levels
 set south_inputs [get_ports {twd_* cmd_*}]
-set_input_delay -max 300 {*}$outside $south_inputs
-set_input_delay -min 0 {*}$outside $south_inputs
+set_input_delay -max 450 {*}$outside $south_inputs
+set_input_delay -min -35 {*}$outside $south_inputs
 set south_outputs [get_ports {rsp_* sts_*}]
-set_output_delay -max 300 {*}$outside $south_outputs
-set_output_delay -min 0 {*}$outside $south_outputs
+set_output_delay -max 450 {*}$outside $south_outputs
+set_output_delay -min -35 {*}$outside $south_outputs
 
 # Test controls and chains: the top's 100 ps from its southwest pins plus up to 400 ps of buffered wire across
 # the row of partitions
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay -max 500 {*}$outside $test_inputs
-set_input_delay -min 0 {*}$outside $test_inputs
+set_input_delay -min -35 {*}$outside $test_inputs
 set_output_delay -max 300 {*}$outside [get_ports {scan_out[*]}]
-set_output_delay -min 0 {*}$outside [get_ports {scan_out[*]}]
+set_output_delay -min -35 {*}$outside [get_ports {scan_out[*]}]
 
 # Reset
 set_input_delay 0 {*}$outside [get_ports rst_n]

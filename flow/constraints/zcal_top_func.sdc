@@ -25,9 +25,10 @@ set_load 10 [all_outputs]
 # Fanout limit, so that repair builds trees for the scan enable and the resets instead of chains
 set_max_fanout 20 [current_design]
 
-# Functional operation holds test_mode and scan_en at 0. This removes the scan bypass of the reset
-# synchronizers, the clock gates' test enable and the scan enable's spread to every flop from timing at
-# 909 ps; the shift mode times them at 10 ns.
+# Functional operation holds test_mode and scan_en at 0, which leaves the scan bypass of the reset
+# synchronizers, the clock gates' test enable and the scan enable's spread to every flop untimed at 909 ps.
+# The shift mode times the scan enable at 10 ns. test_mode is static through a test and is timed in
+# neither mode.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -63,6 +64,10 @@ set_input_delay -max 100 {*}$apb_outside [get_ports {scan_in[18]}]
 set_input_delay -min 0 {*}$apb_outside [get_ports {scan_in[18]}]
 set_output_delay -max 300 {*}$apb_outside [get_ports {scan_out[18]}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[18]}]
+
+# The scan enable also reaches chain 18, on pclk
+set_input_delay -max 100 -add_delay {*}$apb_outside [get_ports scan_en]
+set_input_delay -min 0 -add_delay {*}$apb_outside [get_ports scan_en]
 
 # Resets
 set_input_delay 0 {*}$core_outside [get_ports rst_n]

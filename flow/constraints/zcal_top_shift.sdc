@@ -25,8 +25,8 @@ set_load 10 [all_outputs]
 # Fanout limit, so that repair builds trees for the scan enable and the resets instead of chains
 set_max_fanout 20 [current_design]
 
-# Shift holds the scan enable and the test controls at 1
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode at 1. The scan enable is left free, so that its switch between shift and capture
+# is timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 set core_outside [at_mean_arrival clk]
@@ -50,8 +50,8 @@ set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr irq}]
 set_output_delay -max 5000 {*}$apb_outside $apb_outputs
 set_output_delay -min 0 {*}$apb_outside $apb_outputs
 
-# Test controls and chains, each chain on its own clock, 100 ps from the tester
-set core_test [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
+# Scan enable and chains, each chain on its own clock, 100 ps from the tester
+set core_test [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
 set_input_delay -max 100 {*}$core_outside $core_test
 set_input_delay -min 0 {*}$core_outside $core_test
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
@@ -61,6 +61,10 @@ set_input_delay -max 100 {*}$apb_outside [get_ports {scan_in[18]}]
 set_input_delay -min 0 {*}$apb_outside [get_ports {scan_in[18]}]
 set_output_delay -max 300 {*}$apb_outside [get_ports {scan_out[18]}]
 set_output_delay -min 0 {*}$apb_outside [get_ports {scan_out[18]}]
+
+# The scan enable also reaches chain 18, on pclk
+set_input_delay -max 100 -add_delay {*}$apb_outside [get_ports scan_en]
+set_input_delay -min 0 -add_delay {*}$apb_outside [get_ports scan_en]
 
 # Resets
 set_input_delay 0 {*}$core_outside [get_ports rst_n]

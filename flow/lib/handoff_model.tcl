@@ -33,6 +33,9 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/${design}_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+
+# Free the scan enable, so that the view carries its setup and hold arcs for the shift mode of the chip
+unset_case_analysis [get_ports scan_en]
 dict for {port slew} $clock_slews {
   set_input_transition $slew [get_ports $port]
 }

@@ -13,6 +13,9 @@ read_spef $out/6_final.spef
 set ::timing_model_view 1
 set ::clock_tree_built 1
 read_sdc flow/constraints/${design}_func.sdc
+
+# Free the scan enable, so that the view carries its setup and hold arcs for the shift mode of the next level
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Give the clock pin the slew that it sees in the routed top. The timing-model writer indexes no arc by
