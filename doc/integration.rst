@@ -199,9 +199,13 @@ on every output.
      - ``pclk``
      - input 100 ps, output 300 ps
      - input 100 ps, output 300 ps
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk`` and ``pclk``
+     - constant 0
+     - input 100 ps
+   * - ``test_mode``
      - ``clk``
-     - constant 0 (input 100 ps)
+     - constant 0
      - constant 1
    * - ``rst_n``
      - ``clk``
@@ -234,7 +238,8 @@ Resets
 Both resets are active low. Assertion is asynchronous, and release passes
 through a two-flop synchronizer in the receiving domain, so you need no
 sequencing between the two resets and no timing beyond the path limits above.
-Each reset must be free of glitches.
+Each reset must be free of glitches and low for at least one period of its
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +270,9 @@ Scan
 
 The macro has full scan with 19 chains, and no chain mixes clocks. For shift,
 set ``test_mode`` and ``scan_en`` to 1 and run both clocks at 10 ns. In
-functional operation both are 0. The scan flop (``SDFHx1``) has only an
+functional operation both are 0. ``test_mode`` must stay at 1 through a whole
+test, while ``scan_en`` may switch between shift and capture on any cycle of
+the 10 ns clocks, because it is timed as an input in mode ``shift``. The scan flop (``SDFHx1``) has only an
 inverted output, so every chain inverts at each flop, and a chain with an odd
 number of flops returns the pattern inverted. The reset synchronizer flops are
 the only flops outside the chains.

@@ -11,7 +11,10 @@ Clocks, resets and conventions
 
 ``clk`` is the core clock (909 ps in mode ``func``) and ``pclk`` the APB clock
 (10 ns). The two are asynchronous. In mode ``shift`` both run at 10 ns with
-``test_mode`` and ``scan_en`` held at 1.
+``test_mode`` held at 1, and ``scan_en`` is timed as an input on both clocks.
+``pclk`` may stop between accesses.
+A run goes on meanwhile, and ``irq`` follows ``STATUS.DONE`` once ``pclk``
+runs again.
 
 All numbers are two's complement unless marked unsigned. ``floor`` rounds
 toward minus infinity, and ``round(v / 2^k)`` means ``floor((v + 2^(k-1)) / 2^k)``.
@@ -39,7 +42,8 @@ follows.
      - Each ``trimN_update`` is high for exactly one cycle within 8 cycles
        after ``rst_n`` rises, with ``trimN_value`` all zero. An APB access
        that starts 8 ``pclk`` cycles or more after the release completes
-       normally. One that starts earlier may still end with ``apb_slverr``.
+       normally. One that starts earlier may still end with ``apb_slverr``,
+       and then has no effect.
    * - ``presetn`` low, ``rst_n`` high
      - The APB bridge and ``irq`` return to their reset state
        (``apb_ready``, ``apb_slverr`` and ``irq`` low). A run in progress
@@ -138,13 +142,17 @@ APB
 The slave follows the AMBA APB protocol with wait states. ``apb_ready`` is
 high for exactly one ``pclk`` cycle at the end of each access, together with
 ``apb_slverr`` and, for a read, ``apb_rdata``. An access takes 5 to 7
-``pclk`` cycles, most of them for the handshake into the core domain.
-A new access may start in the cycle after ``apb_ready``.
+``pclk`` cycles, counted from its setup cycle to the cycle with ``apb_ready``
+inclusive. Most of them are taken by the handshake into the core domain. A
+read of ``TRIM_N_t`` during a run can take up to 9, because it waits while the
+sequencer reads the trims. An access that starts while ``rst_n`` is low ends
+with ``apb_slverr`` after 3. A new access may start in the cycle after
+``apb_ready``.
 
 An access ends with ``apb_slverr`` high, and has no effect, when it is a
 write of a refused value, a write to a read-only register, an access to an
-unmapped address, a write that the register table marks as refused during a
-run, or any access while the core is in reset. ``apb_rdata`` is 0 for a
+unmapped address, an access that the register table marks as refused during
+a run, or any access while the core is in reset. ``apb_rdata`` is 0 for a
 refused access.
 
 Registers
@@ -171,7 +179,7 @@ effect and is not refused.
        DACs (4), [15:8] register map version (2)
    * - 0x004
      - ``CONTROL``
-     - WO
+     - WO, reads 0
      - 0
      - [0] ``RUN``: start a calibration run. [1] ``MEASURE``: start a
        measurement run (nominal passes only, no solve). [2]
@@ -179,8 +187,9 @@ effect and is not refused.
        commit them. [3] ``LOAD_TWIDDLE``: load the twiddle table of tone
        ``TEST.TONE`` into all partitions at once, without waiting for the
        correlators. [4] ``CLEAR_ERRORS``: clear the partitions' error
-       flags. Writing 1 to more than one bit, or any bit 0 to 3 while
-       ``STATUS.BUSY`` is 1, is refused.
+       flags. ``COMMIT_TRIMS`` and ``LOAD_TWIDDLE`` change no ``STATUS``
+       bit other than ``BUSY``. Writing 1 to more than one of bits 0 to 4,
+       or to any of bits 0 to 3 while ``STATUS.BUSY`` is 1, is refused.
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -202,7 +211,7 @@ effect and is not refused.
      - [0] ``irq`` follows ``STATUS.DONE`` when set
    * - 0x010
      - ``CONFIG``
-     - RW, refused during a run
+     - RW, write refused during a run
      - 0x0800_3102
      - [4:0] ``AVG_SHIFT`` ``S``, records averaged per pass are ``2^S``
        (0 to 16, larger values refused). [11:8] ``SETTLE``, records
@@ -212,12 +221,12 @@ effect and is not refused.
        ``NUM_TONES``, tones per iteration (1 to 8, others refused).
    * - 0x014
      - ``ITER_LIMIT``
-     - RW, refused during a run
+     - RW, write refused during a run
      - 16
      - [7:0] iterations per run (1 to 255, 0 refused)
    * - 0x018
      - ``THRESHOLD``
-     - RW, refused during a run
+     - RW, write refused during a run
      - 0x0000_1000
      - [31:0] residual energy threshold, unsigned
    * - 0x01C
@@ -229,7 +238,7 @@ effect and is not refused.
        run, saturating at 255.
    * - 0x020 + 4t
      - ``TONE_BIN_t`` (t = 0 to 7)
-     - RW, refused during a run
+     - RW, write refused during a run
      - 32t + 17
      - [7:0] DFT bin ``m_t`` of tone ``t``. A write of 0, of 256 or
        more, or of a multiple of 32 is refused.
@@ -265,16 +274,16 @@ effect and is not refused.
    * - 0x06C
      - ``MEAS_DATA_LO``
      - RO, refused during a run
-     - 0
+     - undefined
      - bits 31:0 of the store word at ``MEAS_ADDR``
    * - 0x070
      - ``MEAS_DATA_HI``
      - RO, refused during a run
-     - 0
+     - undefined
      - bits 63:32 of the store word at ``MEAS_ADDR``
    * - 0x074
      - ``LIMITS``
-     - RW, refused during a run
+     - RW, write refused during a run
      - 0x0003_FFFF
      - [15:0] ``PASS_TIME``: the longest time one pass may take from its
        ``START`` to the last result beat of every partition, in units of
@@ -286,9 +295,11 @@ effect and is not refused.
      - 0
      - [9:0] signed trim ``t`` of DAC ``N``, as the next commit sends it
 
-Reads of ``TRIM_N_t`` during a run return the value that the run holds at
-that moment. ``MEAS_DATA_LO`` and ``MEAS_DATA_HI`` read the store directly,
-so you read them while ``STATUS.BUSY`` is 0.
+Reads of ``TRIM_N_t`` during a run return the run's current trims, without
+the perturbation of a pass. The solve writes each new trim there before the
+commit of the update. ``MEAS_DATA_LO`` and ``MEAS_DATA_HI`` read the store
+directly, so you read them while ``STATUS.BUSY`` is 0. No reset clears the
+store, so a word is undefined until a run or a measurement writes it.
 
 Writing ``STATUS`` with bit 1 set clears ``DONE``. ``irq`` is
 ``DONE and IRQ_ENABLE``, passed through a two-flop synchronizer and a
@@ -333,10 +344,14 @@ tone session:
    kind ``k`` of sub-DAC ``p`` become ``sat_10(trim + s_p d)`` or
    ``sat_10(trim - s_p d)``, with ``s_p = +1`` for even and ``-1`` for odd
    ``p``, and the other kinds keep the current trims. Each pass then runs
-   with ``SETTLE`` and ``AVG_SHIFT`` from ``CONFIG``. The ``START`` of the
-   nominal pass, which is the first of the session, has ``cmd_arg[12]`` set
-   (new tone session), and the other six have it clear. A repeated session
-   starts the same way.
+   with ``SETTLE`` and ``AVG_SHIFT`` from ``CONFIG``. A pass counts the
+   records whose ``obsN_start`` is at the port in the cycle in which
+   ``trimN_update`` of its commit is high or in a later cycle. The count
+   starts one cycle later when a ``CONTROL.CLEAR_ERRORS`` write falls in the
+   cycle of the pass's ``START``. An earlier record is not counted. The
+   ``START`` of the nominal pass, which is the first of the session, has
+   ``cmd_arg[12]`` set (new tone session), and the other six have it clear.
+   A repeated session starts the same way.
 4. After the last pass, wait for all results, then lower ``tone_enable``.
    If any partition reported a bad pass during the session (bit 4 of the
    status beat), the session is repeated from step 1, at most
@@ -352,11 +367,13 @@ committed to the partitions. The iteration is then complete.
 
 The run ends after an iteration in which ``RESIDUAL_N`` is below
 ``THRESHOLD`` for all four DACs (``CONVERGED``), or after ``ITER_LIMIT``
-iterations (``LIMIT``). The update of the last iteration is applied in both
-cases. ``BUSY`` falls, ``DONE`` rises and ``irq`` follows if enabled.
+iterations (``LIMIT``). When both hold, only ``CONVERGED`` is set. The
+update of the last iteration is applied in both cases. ``BUSY`` falls,
+``DONE`` rises and ``irq`` follows if enabled.
 
-``CONTROL.MEASURE`` runs only the nominal pass of each tone, with the
-current trims, stores it, and ends with ``DONE`` without a solve. It clears
+``CONTROL.MEASURE`` runs only the nominal pass of each tone, stores it, and
+ends with ``DONE`` without a solve. Before each nominal pass it sends the
+``TRIM_N_t`` registers as they stand, unclamped, and commits them. It clears
 the status bits like a run, but it does not clamp or commit the trims at its
 start, and leaves ``RESIDUAL_N``, ``CLAMP_N`` and ``SINGULAR`` unchanged. It
 is repeated and aborted like a run.
@@ -372,7 +389,9 @@ is still bad after ``REPEAT_LIMIT`` repeats. A pass times out when the
 sequencer has not gathered the results of all four partitions
 ``1024 PASS_TIME`` cycles after it sent the pass's ``START``. The abort
 begins within 8 cycles of that time, so a pass that ends at the limit may
-still abort.
+still abort. At the ports the time is counted from the cycle in which
+``trimN_update`` of the pass's commit is high, and ``tone_enable`` falls
+within 8 cycles of its end.
 
 On an abort the sequencer sends ``CANCEL`` to all four partitions and lowers
 ``tone_enable``. It then sends the run's current trims to every partition
@@ -384,9 +403,10 @@ the iterations completed before the abort. The store keeps what the passes
 before the abort wrote, and the words of the tone in progress may be
 partly written.
 
-``ABORT_DAC`` names the partitions behind the abort. The sequencer reads the
-results of a pass in DAC order, one partition at a time, so a partition that
-had not yet been asked is not named.
+On a time-out, ``ABORT_DAC`` names the partitions that the sequencer was
+waiting for when the abort began. The sequencer reads the results of a pass
+in DAC order, one partition at a time, so a partition that had not yet been
+asked is not named.
 
 .. list-table::
    :header-rows: 1
@@ -631,11 +651,15 @@ A pass goes through these phases.
   samples, sign-extended to 32 bits, and each of the next ``2^S - 1``
   records adds its samples. The other half is never written.
 * **Correlation.** The pass starts at the first record start after its
-  averaging ends, once the correlator has finished the previous pass. It
-  takes ``4 / LANES`` records. In its sweep ``s`` (the ``s``-th record of
-  the pass), lane ``i`` reads bank ``LANES s + i``. For each sample ``n`` it
-  forms ``x = sat_18(v)``, where ``v`` is the finished sum times
-  ``2^(2 - S)`` for ``S <= 2`` and ``round(sum / 2^(S - 2))`` otherwise.
+  averaging ends, once the correlator has finished the previous pass. The
+  correlator finishes some cycles after its last read, so with a continuous
+  stream a pass that waits for it starts one record after the previous
+  pass's last sweep. Queued passes at ``S = 0`` therefore correlate every 5
+  records at ``LANES = 1``. A pass takes ``4 / LANES`` records. In its sweep
+  ``s`` (the ``s``-th record of the pass), lane ``i`` reads bank
+  ``LANES s + i``. For each sample ``n`` it forms ``x = sat_18(v)``, where
+  ``v`` is the finished sum times ``2^(2 - S)`` for ``S <= 2`` and
+  ``round(sum / 2^(S - 2))`` otherwise.
   The accumulators of sub-DAC ``p = n mod 8`` add ``x Re W[n]`` (I),
   ``x Im W[n]`` (Q) and ``x`` (DC), in 40 bits. At ``LANES = 4`` the twiddles
   of lanes 2 and 3 are those of lanes 0 and 1 multiplied by ``W[2]``: each

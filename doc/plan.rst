@@ -228,11 +228,15 @@ pass's first correlator read to its last, inclusive (``PASS_CYCLES``), and
 ``FIGURE correlator_lanes``. Their product must be at most 512.
 
 For a rough idea of the run time, a pass at the reset values (``S = 2``,
-``SETTLE = 1``) takes about 5.5 records, counting the partial record after the
-commit. A tone session is then about 7 x 5.5 + 2 = 40.5 records, with two for
-the last correlation, or 5,184 cycles, plus 256 cycles of twiddle load. One
-iteration over eight tones is about 43,500 cycles (40 us). This is an estimate
-that assumes a continuous stream and leaves out the solve.
+``SETTLE = 1``) takes about 6 records. Each commit comes a few tens of cycles
+after the previous pass's last averaged record, so the record then in progress
+is lost almost whole. At ``LANES = 1`` a tone session is then about
+7 x 6 + 4 = 46 records, with four for the last correlation, or 5,888 cycles,
+plus 256 cycles of twiddle load. One iteration over eight tones is about
+49,200 cycles (45 us). This is an estimate that assumes a continuous stream
+and leaves out the solve. A run at the reset values with ``ITER_LIMIT = 1``
+takes 46.7 records per tone session and 78,420 cycles (71 us) from the
+``CONTROL.RUN`` write to its end, the solve included.
 
 Clocks, resets and modes
 ------------------------
