@@ -192,11 +192,12 @@ $(eval $(call backend_rules,zcal_dac,,,5_eco))
 $(eval $(call backend_rules,zcal_top,$(DAC_VIEWS) $(DAC_MODELS) $(DAC_LATENCY),$(BUILD)/zcal_dac/6_final.gds,5_eco))
 
 # Timing ECO of each routed level on its extracted parasitics
-$(BUILD)/zcal_dac/5_eco.hash: $(BUILD)/zcal_dac/5_route.odb $(call BACK_SCRIPTS,zcal_dac) flow/lib/eco.tcl FORCE
+$(BUILD)/zcal_dac/5_eco.hash: $(BUILD)/zcal_dac/5_route.odb $(call BACK_SCRIPTS,zcal_dac) flow/zcal_dac/eco.tcl flow/lib/eco.tcl \
+	flow/lib/eco_hold.tcl FORCE
 	$(call stamp)
 
 $(BUILD)/zcal_dac/5_eco.odb: $(BUILD)/zcal_dac/5_eco.hash
-	$(call run_stage,zcal_dac,5_eco,DESIGN=zcal_dac $(OPENROAD_zcal_dac) flow/lib/eco.tcl)
+	$(call run_stage,zcal_dac,5_eco,DESIGN=zcal_dac $(OPENROAD_zcal_dac) flow/zcal_dac/eco.tcl)
 
 $(BUILD)/zcal_top/5_eco.hash: $(BUILD)/zcal_top/5_route.odb $(call BACK_SCRIPTS,zcal_top) flow/zcal_top/eco.tcl flow/lib/eco.tcl \
 	flow/lib/eco_hold.tcl \

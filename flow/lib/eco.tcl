@@ -138,7 +138,7 @@ foreach cell [lsort -unique $drivers] {
 }
 puts "eco: $swapped drivers of [llength $drivers] slew misses at SS given SLVT"
 
-# Hold buffers for what the swaps left, with only the touched nets routed again (the top only)
+# Hold buffers for what the swaps left, with only the touched nets routed again
 if {[info exists eco_hold_buffers] && $eco_hold_buffers} {
   source flow/lib/eco_hold.tcl
 }
