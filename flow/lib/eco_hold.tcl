@@ -32,6 +32,23 @@ proc hold_misses {} {
   return $misses
 }
 
+# The setup slack of each pin in functional operation. With the test controls free, test_mode would
+# time the reset bypass at the functional period and leave setup misses that no mode has.
+proc functional_setup {names} {
+  global test_controls
+  foreach port $test_controls {
+    set_case_analysis 0 [get_ports $port]
+  }
+  set slacks [dict create]
+  foreach name $names {
+    dict set slacks $name [get_property [get_pins $name] slack_max]
+  }
+  foreach port $test_controls {
+    unset_case_analysis [get_ports $port]
+  }
+  return $slacks
+}
+
 set misses [hold_misses]
 puts "eco_hold: [dict size $misses] hold misses after the flavour swaps"
 if {[dict size $misses]} {
@@ -47,9 +64,10 @@ if {[dict size $misses]} {
   set added {}
   for {set round 0} {$round < 3 && [dict size $misses]} {incr round} {
     set count 0
+    set setups [functional_setup [dict keys $misses]]
     dict for {name slack} $misses {
       set pin [get_pins $name]
-      set setup [get_property $pin slack_max]
+      set setup [dict get $setups $name]
       if {$setup < 2 * $setup_margin + 15} {
         puts "eco_hold: $name misses hold by [format %.1f [expr {-$slack}]] ps and keeps [format %.1f $setup] ps of setup, left"
         continue
