@@ -273,6 +273,24 @@ foreach {check delay} {setup max hold min} {
   set across [find_timing_paths -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
   report_paths "$check, across a partition boundary" [lrange $across 0 2] $out/${check}_across.txt
 }
+
+# In shift the scan enable must reach the top's flops and every partition's on timed paths
+if {$mode eq "shift"} {
+  set enable [get_ports scan_en]
+  foreach {check delay} {setup max hold min} {
+    file delete $out/${check}_scan_enable.txt
+    foreach level [concat top $partitions] {
+      set cells [expr {$level eq "top" ? [get_cells -filter "ref_name != zcal_dac" *] : [get_cells $level/*]}]
+      set paths [find_timing_paths -path_delay $delay -from $enable -to $cells -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        incr failures
+        puts "FAIL  $check from scan_en: no timed path into $level"
+        continue
+      }
+      report_paths "$check, from scan_en into $level" $paths $out/${check}_scan_enable.txt
+    }
+  }
+}
 puts "flat: reports in $out"
 
 puts "flat: [expr {$failures ? "FAIL" : "PASS"}] $corner $mode, $failures failed"

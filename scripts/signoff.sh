@@ -84,11 +84,13 @@ top_job=$!
     build/zcal_dac/6_final.v build/zcal_dac/3_scan_chains.txt
 
   # Flat timing of the whole design at SS and FF in both modes, then the same with one net's
-  # parasitics removed from the partition, which must fail
+  # parasitics removed from the partition and in shift with the scan enable held, both of which must fail
   step flat_timing env THREADS="$side_threads" OUT="$out/flat_timing" bash scripts/flat_timing.sh
   step flat_timing_bad_input bash tests/cases/bad_spef_net.sh build/zcal_dac/6_final.spef "$out/bad_net.spef"
   step_fails flat_timing_bad env CORNER=SS MODE=func DAC_SPEF="$out/bad_net.spef" OUT="$out/flat_timing_bad" \
     sta -no_splash -threads "$side_threads" -exit scripts/flat_timing.tcl
+  step_fails flat_timing_bad_scan_enable env CORNER=FF MODE=shift SDC=tests/cases/bad_scan_enable.sdc \
+    OUT="$out/flat_timing_bad_scan_enable" sta -no_splash -threads "$side_threads" -exit scripts/flat_timing.tcl
 
   # Insertion delay and skew over every flop of the flat design, then with one partition's clock slowed
   for corner in SS FF; do
