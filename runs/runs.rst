@@ -397,6 +397,33 @@ count are not measured before routing.
      - 50,562 at the route stage
      - 75,613
      - `Top rebuilt from its trunk stage with the drop fixes <rebuild_final10.rst>`_
+   * - dac-final-10
+     - ``zcal_dac``
+     - final layout from an empty ``build/`` at the restored port budgets
+       and scan-enable timing (d1c36d8, ECO stage at d45ee3c); release run
+       SIGNOFF FAIL on clock-pin slew at TT (100.2 ps at 9 pins, one leaf of
+       the trim clock across 102 um) and on the record of the changed figures
+     - +11.0 (sign-off)
+     - 0
+     - +0.5 (FF, sign-off)
+     - 0
+     - 0 (router, four iterations, and the sign-off routing check)
+     - 37,758 at the route stage, 7 delay cells more
+     - 11,507
+     - `Rebuild at the restored port budgets and scan-enable timing <rebuild_final11.rst>`_
+   * - top-11
+     - ``zcal_top``
+     - on dac-final-10's views, same build; stopped at the route stage's
+       gate (twiddle registers merged across the four bus pipelines, 504 um
+       nets into the partitions)
+     - -128.8 at global route, -81.1 after repair
+     - -245.9 after repair
+     - +19.3 (FF, after repair at global route)
+     - 0
+     -
+     - 49,767 at the route stage
+     - 75,613
+     - `Rebuild at the restored port budgets and scan-enable timing <rebuild_final11.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

@@ -6,17 +6,23 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-**`zcal_dac` is signed off; `zcal_top` is not.** The final layouts are dac-final-9, from one `make -j2 signoff RECORD=1` from an empty `build/` at 2270b57 ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)), and top-final-10, the same build redone by `make -j2 signoff RECORD=1` from the top's trunk stage at b506066 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)); the partition's stages wrote the same database and did not run again. The partition's release run gives SIGNOFF PASS with 30 items passed ([runs/zcal_dac_release_final9.txt](runs/zcal_dac_release_final9.txt)). The flat design passes setup and hold at SS and FF in both modes, insertion delay and skew; the rule check counts zero on all three rules at both levels, and the top's routing check and kit deck are clean. The open item, in `signoff/pending` with its cause:
+**Neither level is signed off at the current constraints.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
+
+The last signed layouts were built at those weaker constraints: dac-final-9, from `make -j2 signoff RECORD=1` from an empty `build/` at 2270b57 ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)), with SIGNOFF PASS in its release run ([runs/zcal_dac_release_final9.txt](runs/zcal_dac_release_final9.txt)), and top-final-10, redone from the top's trunk stage at b506066 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)), whose release run gave SIGNOFF FAIL with 30 items passed and only the mutant check failed ([runs/zcal_top_release_final10.txt](runs/zcal_top_release_final10.txt)). The committed views in `views/` are theirs.
+
+The rebuild at the current constraints ([runs/rebuild_final11.rst](runs/rebuild_final11.rst)) gave dac-final-10, which meets every port budget and the scan enable's setup and hold in its release run but fails the clock-pin slew limit at TT, and a top that stopped at its route stage. The open items, the first two in `signoff/pending` with their cause:
 
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
+| `zcal_dac` | clock-pin slew at TT, both modes (dac-final-10) | 100.2 ps at 9 of 3,990 pins, limit 60 ps | flow changed (6bbc93e: leaves clustered within 20 um), layout not yet signed off |
+| `zcal_top` | setup at the route stage on dac-final-10 | -81.1 ps after repair at global route, gate -50 ps | open: synthesis merges the four bus pipelines' twiddle registers, so one register drives 504 um of net into three partitions |
 
-The top's release run gives SIGNOFF FAIL with 30 items passed and the mutant check failed ([runs/zcal_top_release_final10.txt](runs/zcal_top_release_final10.txt)). Release 1.0 is therefore not declared.
+Release 1.0 is therefore not declared.
 
 ## Targets and results
 
-Every figure is from dac-final-9 and top-final-10 (the build of 2270b57, the top redone from its trunk stage at b506066), from the sign-off step of that build or, for mutant and coverage figures, the release runs. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
+Every figure is from dac-final-9 and top-final-10 (the build of 2270b57, the top redone from its trunk stage at b506066), at the constraints before d1c36d8, from the sign-off step of that build or, for mutant and coverage figures, the release runs. dac-final-10's figures at the current constraints are in [runs/rebuild_final11.rst](runs/rebuild_final11.rst). Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -109,6 +115,6 @@ The sign-off command does not measure everything the specification asks for. The
 | `scripts/view_arcs.tcl` | the worst hold and setup slack through each partition's `cmd_*`, `twd_*` and `rsp_data[13]` pins, over the partition's timing view or flat, for comparing the two | none: it reports figures and judges nothing |
 | `scripts/partition_clock_slew.tcl` | the clock slew and arrival at the four partition `clk` pins of the routed top at one corner, against the slew that the partition's views were written with | a missing input or pin fails it; it judges nothing |
 | `scripts/check_clock.tcl` | insertion delay (600 ps) and skew (100 ps) over every register clock pin, of one level or (`FLAT=1`) of the flat design, one corner a session | the placed partition without a tree (`make check`); `tests/cases/bad_clock_branch.sdc` (`make signoff`) |
-| `scripts/flat_timing.tcl` | setup and hold of the flat design from both levels' netlists and SPEF, at SS and FF in both modes, with every loaded net annotated | `tests/cases/bad_spef_net.sh` (`make signoff`) |
+| `scripts/flat_timing.tcl` | setup and hold of the flat design from both levels' netlists and SPEF, at SS and FF in both modes, with every loaded net annotated and, in shift, timed paths from `scan_en` into the top and each partition | `tests/cases/bad_spef_net.sh`, `tests/cases/bad_scan_enable.sdc` (`make signoff`) |
 | `scripts/scan_shift.sh` | a pattern shifted through every chain of a final netlist, the top with its partitions (19 chains) | `tests/cases/bad_scan_chain.tcl` and `bad_scan_netlist.tcl` |
 | `scripts/reset_xcheck.sh` | no control output of `zcal_top` unknown after both resets and after each alone (Icarus, four-state) | `tests/cases/xcheck_lost_reset.patch`, in `make check` |
