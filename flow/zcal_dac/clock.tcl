@@ -7,10 +7,7 @@ set trunk_layers M5-M6
 set clock_wire_layer M5
 set trunk_buffer_distance 60
 set sink_cluster_size 24
-# Cluster the leaves within 20 um. The 240 trim registers line the north edge and fill 12 leaves exactly,
-# and at 30 um the tree builder left one leaf with 20 of them from 102 um of the edge (100 ps of clock
-# slew at TT and trim outputs 100 ps late, dac-final-10).
-set sink_cluster_diameter 20
+set sink_cluster_diameter 30
 set clock_ndr full
 
 # Memories hung on the register tree after it is built
