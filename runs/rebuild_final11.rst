@@ -88,16 +88,13 @@ A run with ``--record`` would record the new figures.
 
 The slew miss is a clock-tree fault. The tree builder hung 20 of the 240 trim
 registers on one leaf, ``clkbuf_leaf_11_u_trim_regs.active_clk``, with sinks
-from x = 2.5 to 104.7 um along the north edge (105.5 um of half-perimeter,
-against 60.6 um at most on the other 163 leaves). Its far registers are
+from x = 2.5 to 104.7 um along the north edge. Its far registers are
 clocked about 30 ps after the leaf buffer, which is also where the hold
 misses above came from. The trim clock has 240 sinks and the leaves hold at
-most 20, so the tree builder fills 12 leaves exactly, and one is left with the
-registers that no other cluster took. In scratch runs of the clock-tree stage
-on this build's placement, a clustering diameter of 20 um in place of 30 left
-no leaf over 45.2 um (setup +7.4 ps, 4,014 hold buffers), and clusters of 16
-no leaf over 52.5 um. The diameter is now 20 um (6bbc93e), and the two items
-stand in ``signoff/pending`` until a layout built with it is signed off.
+most 20, so the tree builder fills 12 leaves exactly, which probably leaves
+one cluster with the registers that no other took. This was not confirmed. A rebuild from the tree stage with a
+clustering diameter of 20 um (dac-final-11, below) kept the same leaf, so the
+cause is not the diameter, and the two items stand in ``signoff/pending``.
 
 Worst slack by port group in that release run, read from the sign-off
 timing tables (``timing/MODE/CORNER/sta.tsv``), in ps:
@@ -203,12 +200,23 @@ longer found enough room on these nets. The solver's and the memory address
 paths are inside the top and were repaired on top-final-10 from a similar
 start.
 
-Clock-tree fix
---------------
+Clock-tree rebuild at 20 um
+---------------------------
 
-The partition is being rebuilt from its clock-tree stage at 6bbc93e (leaves
-clustered within 20 um). Its tree stage gave the same figures as the scratch
-run (setup +7.4 ps, 4,014 hold buffers) and no leaf over 44.0 um. The top
-will follow on its views, and its route gate will judge whether the twiddle
-nets close with the partition's new arcs. Neither level was signed off at the
-restored constraints in this build.
+The partition was rebuilt from its clock-tree stage at 6bbc93e, with leaves
+clustered within 20 um (dac-final-11). A leaf count on scratch tree-stage
+runs had shown no leaf over 45.2 um, but the count read the wrong output net.
+The rebuilt tree hangs the same 20 trim registers on
+``clkbuf_leaf_11_u_trim_regs.active_clk``, from x = 2.5 to 105.9 um already
+in the tree stage's database. The ECO stage gave setup +11.0 ps and hold
++0.2 ps at FF after 9 delay cells on the same trim registers. A sign-off run
+of the timing checks alone (``signoff run signoff/zcal_dac.toml --only
+slack,clocks,electrical -j 5``) passed slack 42 of 42 and electrical, and
+found the slew miss again:
+
+.. code-block:: text
+
+   fail slew/func/TT: 102.87 ps (at most 60), trim_value[161]_reg/CLK; 9 of 3990 pins over
+
+The diameter went back to 30 um (c2590b6), and the top was not built on
+dac-final-11. Neither level was signed off at the restored constraints.

@@ -15,7 +15,7 @@ The rebuild at the current constraints ([runs/rebuild_final11.rst](runs/rebuild_
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
-| `zcal_dac` | clock-pin slew at TT, both modes (dac-final-10) | 100.2 ps at 9 of 3,990 pins, limit 60 ps | flow changed (6bbc93e: leaves clustered within 20 um), layout not yet signed off |
+| `zcal_dac` | clock-pin slew at TT, both modes (dac-final-10) | 100.2 ps at 9 of 3,990 pins, limit 60 ps | open: one leaf of the trim clock spans 102 um of the north edge; a rebuild at a 20 um clustering diameter kept it |
 | `zcal_top` | setup at the route stage on dac-final-10 | -81.1 ps after repair at global route, gate -50 ps | open: synthesis merges the four bus pipelines' twiddle registers, so one register drives 504 um of net into three partitions |
 
 Release 1.0 is therefore not declared.
