@@ -424,6 +424,19 @@ count are not measured before routing.
      - 49,767 at the route stage
      - 75,613
      - `Rebuild at the restored port budgets and scan-enable timing <rebuild_final11.rst>`_
+   * - dac-final-11
+     - ``zcal_dac``
+     - dac-final-10's build redone from the tree stage at 6bbc93e (leaves
+       clustered within 20 um, since reverted); the same trim-clock leaf,
+       102.9 ps of clock-pin slew at TT in a timing-only sign-off run
+     - +11.0 (sign-off)
+     - 0
+     - +0.2 (FF, sign-off)
+     - 0
+     - 0 (router, five iterations)
+     - 37,991 at the route stage, 9 delay cells more
+     - 11,507
+     - `Rebuild at the restored port budgets and scan-enable timing <rebuild_final11.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four
