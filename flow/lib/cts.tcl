@@ -188,6 +188,90 @@ dict for {memory iterms} $memories {
     $name [[$best getMaster] getName] [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# Split each leaf whose registers spread wider than leaf_split_span (half-perimeter of their box): a copy of
+# the leaf buffer, driven from the same parent net, takes the half of the registers beyond the median of
+# the box's longer side, and each buffer moves to the middle of its own registers. Both halves keep the
+# leaf's depth in the tree. On dac-final-10 and -11 the tree builder left one leaf of the trim clock with
+# 20 registers along 102 um of the north edge, which gave 100 ps of clock-pin slew at TT.
+proc leaf_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+proc centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+set split 0
+if {[info exists leaf_split_span]} {
+  set limit [ord::microns_to_dbu $leaf_split_span]
+  set pending {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} { lappend pending $net }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [driver_iterm $net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] < 4} continue
+    lassign [leaf_span $sinks] dx dy
+    if {$dx + $dy <= $limit} continue
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set keyed {}
+    foreach iterm $sinks {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set near [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
+    set far [lmap item [lrange $keyed $half end] {lindex $item 1}]
+    set buffer [$driver getInst]
+    set parent NULL
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+    }
+    set name [$buffer getName]_split$split
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_split$split]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $parent }
+      if {[$iterm isOutputSignal]} { $iterm connect $copy_net }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [centre $near] x y
+    $buffer setLocation $x $y
+    lassign [centre $far] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %s split (%.1f um by %.1f um, %d registers): %s takes %d" [$net getName] \
+      [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy] [llength $sinks] $name [llength $far]]
+    lappend pending $net $copy_net
+    incr split
+  }
+}
+puts "cts: $split leaves split"
+
 # Legalize the tree
 set_propagated_clock [all_clocks]
 repair_clock_nets

@@ -8,6 +8,8 @@ set clock_wire_layer M5
 set trunk_buffer_distance 60
 set sink_cluster_size 24
 set sink_cluster_diameter 30
+# Leaves whose registers spread wider than this (half-perimeter) are split in two after the tree is built
+set leaf_split_span 60
 set clock_ndr full
 
 # Memories hung on the register tree after it is built
