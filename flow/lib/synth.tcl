@@ -30,6 +30,21 @@ hierarchy -check -top $design
 # Generic synthesis, flat, with Booth multipliers and Kogge-Stone carries
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -flatten -booth -run :fine -extra-map $extra_map
+
+# Keep the registers that a level lists from being merged with equal ones. Flattened, the four bus
+# pipelines' twiddle and command registers have the same inputs, and one set of flops then drove all four
+# partitions across the die. The pipelines' arrays are memories until memory_map makes them flops.
+if {[info exists synth_keep_registers]} {
+  memory_map
+  foreach pattern $synth_keep_registers {
+    set count [lindex [tee -q -s result.string select -count c:$pattern t:*dff* %i] 0]
+    if {![string is integer -strict $count] || $count == 0} {
+      error "synth: no register matches $pattern"
+    }
+    puts "synth: $count registers of $pattern kept apart"
+    setattr -set keep 1 c:$pattern t:*dff* %i
+  }
+}
 synth -top $design -run fine:check -noabc -extra-map $extra_map
 opt -purge
 

@@ -2,6 +2,8 @@
 
 # Synthesis
 set synth_blackboxes {zcal_dac}
+# The bus pipelines' registers, kept apart: each pipeline drives its own partition
+set synth_keep_registers {{*u_pipe*}}
 set synth_period_ps 909
 set synth_flavours {LVT RVT SLVT}
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
