@@ -499,7 +499,10 @@ midpoint differ by 50 to 70 um, which is 30 to 44 ps and breaks the budget
 below.
 
 Inside a partition a trunk on M5 and M6 runs from the pin to the centre and
-then as an H to the four quadrants, which feeds the leaf clusters. The top's own
+then as an H to the four quadrants, which feeds the leaf clusters. A leaf whose
+registers spread over more than 60 um (half-perimeter of their box) is split
+after the tree is built into two leaves driven from the same parent, so that
+no leaf's clock-pin slew depends on a long leaf net. The top's own
 registers hang on the same root, and the partitions' ``clk`` pins are given
 the partition's measured insertion delay, so the top's leaves are balanced to
 the partitions' total latency.
