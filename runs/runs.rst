@@ -437,6 +437,31 @@ count are not measured before routing.
      - 37,991 at the route stage, 9 delay cells more
      - 11,507
      - `Rebuild at the restored port budgets and scan-enable timing <rebuild_final11.rst>`_
+   * - top-est-12
+     - ``zcal_top``
+     - scratch, at 06cad6e, on views written from dac-final-12's trunk
+       database with placement parasitics; stopped after the route stage's
+       repair, which passed the gate
+     - -85.0 at global route, +7.5 after repair
+     - 0 after repair
+     - +19.7 (FF, after repair at global route)
+     -
+     -
+     - 51,845 at the route stage
+     - 75,613
+     - `Rebuild with the trim-clock leaf split and the bus pipelines kept apart <rebuild_final12.rst>`_
+   * - dac-final-12
+     - ``zcal_dac``
+     - final layout from an empty ``build/`` at 06cad6e (leaf split in the
+       tree stage); SIGNOFF PASS, 29 checks
+     - +10.3 (sign-off)
+     - 0
+     - +0.6 (FF, sign-off)
+     - 0
+     - 0 (router, four iterations, and the sign-off routing check)
+     - 37,745 at the route stage
+     - 11,507
+     - `Rebuild with the trim-clock leaf split and the bus pipelines kept apart <rebuild_final12.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four
