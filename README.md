@@ -6,17 +6,16 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-**Neither level is signed off at the current constraints.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
+**`zcal_dac` is signed off at the current constraints; `zcal_top` is not yet.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
 
-The last signed layouts were built at those weaker constraints: dac-final-9, from `make -j2 signoff RECORD=1` from an empty `build/` at 2270b57 ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)), with SIGNOFF PASS in its release run ([runs/zcal_dac_release_final9.txt](runs/zcal_dac_release_final9.txt)), and top-final-10, redone from the top's trunk stage at b506066 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)), whose release run gave SIGNOFF FAIL with 30 items passed and only the mutant check failed ([runs/zcal_top_release_final10.txt](runs/zcal_top_release_final10.txt)). The committed views in `views/` are theirs.
+The build of 06cad6e from an empty `build/` ([runs/rebuild_final12.rst](runs/rebuild_final12.rst)) gave dac-final-12, with SIGNOFF PASS in its sign-off run ([runs/zcal_dac_signoff_final12.txt](runs/zcal_dac_signoff_final12.txt)), and top-12 on its views, routed clean with setup +19.4 ps and hold +0.6 ps on the flow's own figures after its ECO stage. The top's sign-off and the own checks have not run on top-12 yet. The views in `views/` are those of dac-final-12 and top-12.
 
-The rebuild at the current constraints ([runs/rebuild_final11.rst](runs/rebuild_final11.rst)) gave dac-final-10, which meets every port budget and the scan enable's setup and hold in its release run but fails the clock-pin slew limit at TT, and a top that stopped at its route stage. The open items, the first two in `signoff/pending` with their cause:
+The last top with a sign-off run was built at the weaker constraints: top-final-10, on dac-final-9 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)), whose release run gave SIGNOFF FAIL with 30 items passed and only the mutant check failed ([runs/zcal_top_release_final10.txt](runs/zcal_top_release_final10.txt)). The open items:
 
 | level | item | figure | state |
 |---|---|---|---|
-| `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)) |
-| `zcal_dac` | clock-pin slew at TT, both modes (dac-final-10) | 100.2 ps at 9 of 3,990 pins, limit 60 ps | open: one leaf of the trim clock spans 102 um of the north edge; a rebuild at a 20 um clustering diameter kept it |
-| `zcal_top` | setup at the route stage on dac-final-10 | -81.1 ps after repair at global route, gate -50 ps | open: synthesis merges the four bus pipelines' twiddle registers, so one register drives 504 um of net into three partitions |
+| `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)); in `signoff/pending` |
+| `zcal_top` | sign-off of top-12 at the current constraints | not run | open |
 
 Release 1.0 is therefore not declared.
 
