@@ -85,3 +85,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The scan enable is one tester input, timed against clk at the core's flops and against pclk at chain
+# 18's flops. Its launch on one clock is no path to the other clock's flops, so its paths keep the
+# shift period of 10 ns: this bound from the port takes precedence over the one-period bounds between
+# the clocks above, which serve the synchronized crossings. Between flops of one clock it equals the
+# period, and hold across the clocks stays false as above.
+set_max_delay 10000 -from [get_ports scan_en]
