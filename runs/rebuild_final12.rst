@@ -146,3 +146,136 @@ stage) gave SIGNOFF PASS, 29 checks passed (``runs/zcal_dac_signoff_final12.txt`
 and wrote its figures to ``runs/signoff.csv``: setup slack +10.3 ps at SS,
 hold +0.6 ps at FF, 21,849 timed endpoints, 7 exceptions, 26,801 cells at
 synthesis.
+
+Top (top-12)
+------------
+
+The top was built at 06cad6e on dac-final-12's views, from its synthesis on.
+The route stage passed its gate after repair at global route, detailed routing
+ended clean after eight iterations (11,250, 1,218, 756, 34, 7, 6, 6 and 0),
+and the ECO stage swapped flavours on three setup paths, one clock gate and
+nine drivers of slew misses:
+
+.. code-block:: text
+
+   stage cts              wns      6.4 ps  tns        0.0 ps  hold     19.7 ps  cells   50988
+   stage route_global     wns    -73.0 ps  tns   -10882.7 ps  hold    -63.1 ps  cells   50988
+   stage route_repaired   wns      1.6 ps  tns        0.0 ps  hold     19.7 ps  cells   51646
+   stage eco_routed       wns    -26.0 ps  tns      -26.0 ps  hold     -1.4 ps
+   eco: round 0, 22 cells on 3 setup paths given SLVT
+   eco: 9 drivers of 13 slew misses at SS given SLVT
+   eco_hold: 0 hold misses after the flavour swaps
+   stage eco_repaired     wns     19.4 ps  tns        0.0 ps  hold      0.6 ps
+
+top-11 had read -128.8 ps at global route and -81.1 ps after repair, on
+the merged twiddle registers. Stage times in seconds: synthesis 59,
+floorplan 44, placement 530, scan 14, tree 1,429, trunk 1,782 (beside the
+partition's sign-off run), route 9,624, ECO 234, final 187, GDS 43.
+
+Clock slew at the partitions' ``clk`` pins of the routed top
+(``scripts/partition_clock_slew.tcl``, one corner a session), rise, against
+the slew that the partition's views were written with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pins (rise)
+     - mean
+     - views
+     - arrival at the pins
+   * - SS
+     - 69.6 to 73.0 ps
+     - 71.2 ps
+     - 69.9 ps
+     - 257.6 to 260.0 ps
+   * - FF
+     - 60.1 to 63.3 ps
+     - 61.6 ps
+     - 60.4 ps
+     - 174.2 to 176.4 ps
+   * - TT
+     - 62.5 to 65.8 ps
+     - 64.0 ps
+     - 62.8 ps
+     - 204.1 to 206.4 ps
+
+The views' slews are within 1.3 ps of the routed top's, so they were not
+written again.
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` then ran on this build at 10ff6c2, with the top's new views in ``views/`` (the layouts up to
+date, the hand-off views written again), from 03:15 to about 04:50 UTC with
+``THREADS=10``. The partition's run gave SIGNOFF PASS again (29 checks) and
+the top's SIGNOFF FAIL, 26 passed (``runs/zcal_top_signoff_top12.txt``):
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed
+           fail unlisted/shift: 1 crossings with no [[crossing]] entry: bridge_ready_reg (pclk) to u_regs.u_bridge_ready_sync.first_q_reg (clk)
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/SS: 1 pins over; worst _45978_/B 0.35 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed
+           fail setup/shift/SS: -0.27638 ns (at least 0), scan_en to u_bridge.u_ack_sync.first_q_reg/SE; 504 of 18676 endpoints miss
+   OPEN  mutants      1 of 2 items passed
+
+Both the crossing and the slack miss follow from the scan enable being free
+in shift. With ``scan_en`` held at 1, the functional path of the bridge-ready
+signal into the core's reset synchronizer did not exist in shift; it now
+does, and ``signoff/zcal_top.toml`` lists it for shift as for the functional
+mode. ``scan_en`` has input delays on ``clk`` and, for chain 18, on ``pclk``,
+so its launch on one clock met the 909 ps bound between the clocks at the
+other clock's flops. The shift SDC now bounds its paths at the shift period
+from the port (7ad5254). A run of the three checks on top-12 with both
+changes (``signoff run signoff/zcal_top.toml --only
+crossings,slack,electrical``) passed crossings and slack 42 of 42, setup
++19.4 ps and hold +0.6 ps, and left the slew items open under their pending
+rows. ``runs/signoff.csv`` holds the figures of the full run, setup -276.4 ps
+included, until a full run records the mended constraints.
+
+The slew pin is the only load of ``net6755``: placement's repair put its
+driver ``place6755`` (BUFx3) at x = 433 um and the NAND at x = 295 um, and the
+router drew 138 um of M2 between them. The ECO stage had made the buffer SLVT.
+
+Own checks (``scripts/signoff.sh``; the flat timing ran with the shift SDC of
+7ad5254, since it started after that change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, both levels
+     - pass: SLVT 12.4% and 11.1%, partition utilization 60.2% with padding,
+       worst register 4.9 um from a partition port, channels 10.56 um
+   * - rule check, both levels
+     - pass: zero on all three counts; the top's 108 stored trunk nets with
+       2,604 segments and patches below the trunk layers examined; both bad
+       trunk inputs fail as they must
+   * - four-state reset, scan shift
+     - pass: 4 chains of 997 flops in the partition, 19 chains through the
+       whole design
+   * - flat timing, SS functional
+     - pass: setup +12.6 ps, hold +18.8 ps
+   * - flat timing, SS shift
+     - fail: hold -4.5 ps, ``scan_en`` to ``u_multiplier.partial_low[0]_reg/SE``
+   * - flat timing, FF functional
+     - fail: hold -0.3 ps, ``scan_in[16]`` to ``u_multiplier.partial_low[0]_reg/SI``
+   * - flat timing, FF shift
+     - fail: hold -7.0 ps (-11.8 ps in all), ``scan_en`` to
+       ``u_multiplier.partial_low[0]_reg/SE``, ``operand_b[2]_reg`` and
+       ``partial_low[14]_reg``; timed paths from ``scan_en`` into the top and
+       every partition
+   * - flat timing, bad inputs
+     - both fail as they must, the held scan enable
+       (``tests/cases/bad_scan_enable.sdc``) for the first time on a flat
+       design
+
+The top's sign-off reads hold +4.3 ps at FF in shift on the first of those
+pins and +15.7 ps at FF on the SI pin. The flat timing with the shift SDC
+before 7ad5254 gave the same -7.0 ps, so the change did not cause it. Why
+flat and level timing differ by 11 ps there was not found. The misses need
+hold buffers on those pins by an ECO on the routed top, which the next build
+has to carry.

@@ -462,6 +462,20 @@ count are not measured before routing.
      - 37,745 at the route stage
      - 11,507
      - `Rebuild with the trim-clock leaf split and the bus pipelines kept apart <rebuild_final12.rst>`_
+   * - top-12
+     - ``zcal_top``
+     - final layout from an empty ``build/`` at 06cad6e on dac-final-12's
+       views (pipeline registers kept apart); sign-off FAIL on crossings and
+       slack in shift (mended in the constraints, 7ad5254), one slew pin and
+       mutants; flat hold -7.0 ps at FF in shift
+     - +19.4 (sign-off, with the mended shift SDC)
+     - 0
+     - +0.6 (FF, sign-off)
+     - 0
+     - 0 (router, eight iterations, and the sign-off routing check)
+     - 51,646 at the route stage
+     - 75,613
+     - `Rebuild with the trim-clock leaf split and the bus pipelines kept apart <rebuild_final12.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

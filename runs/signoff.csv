@@ -23,17 +23,17 @@ zcal_top,bench_dft_pass_cycles,512
 zcal_top,bench_fold_samples_per_cycle,4
 zcal_top,bench_stream_end_ns,13508
 zcal_top,bench_stream_start_ns,1199
-zcal_top,cell_area_um2,5741.31
+zcal_top,cell_area_um2,5912.32
 zcal_top,core_area_um2,75612.9
 zcal_top,dft_pass_lane_cycles,512
 zcal_top,die_area_um2,76382.2
-zcal_top,excepted_endpoints,3812
-zcal_top,exceptions,20
-zcal_top,hold_slack_ns,0.000919
+zcal_top,excepted_endpoints,15574
+zcal_top,exceptions,19
+zcal_top,hold_slack_ns,0.000573
 zcal_top,max_delays_ns,10.909
 zcal_top,period_ns,0.909
-zcal_top,power_mw,229.38
-zcal_top,setup_slack_ns,0.014274
-zcal_top,synth_cells,35149
-zcal_top,timed_endpoints,26554
-zcal_top,wire_length_um,324526
+zcal_top,power_mw,229.858
+zcal_top,setup_slack_ns,-0.276379
+zcal_top,synth_cells,36024
+zcal_top,timed_endpoints,33532
+zcal_top,wire_length_um,339375

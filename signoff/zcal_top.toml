@@ -67,6 +67,12 @@ modes = ["func"]
 reason = "the core's view of the bridge reset and the synchronized core reset enter the other domain only through its own two-flop reset synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from = ["bridge_ready_reg"]
+modes = ["shift"]
+reason = "with the scan enable free in shift, the functional path of the core's view of the bridge reset into its two-flop reset synchronizer is seen in that mode too; the synchronizer is the one of the functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["req_reg", "ack_reg", "irq_level_reg"]
 reason = "the bridge's four-phase request and acknowledge and the interrupt level, each through a two-flop synchronizer in the receiving domain"

@@ -6,16 +6,21 @@ Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DA
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-**`zcal_dac` is signed off at the current constraints; `zcal_top` is not yet.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
+**`zcal_dac` is signed off at the current constraints; `zcal_top` is not.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
 
-The build of 06cad6e from an empty `build/` ([runs/rebuild_final12.rst](runs/rebuild_final12.rst)) gave dac-final-12, with SIGNOFF PASS in its sign-off run ([runs/zcal_dac_signoff_final12.txt](runs/zcal_dac_signoff_final12.txt)), and top-12 on its views, routed clean with setup +19.4 ps and hold +0.6 ps on the flow's own figures after its ECO stage. The top's sign-off and the own checks have not run on top-12 yet. The views in `views/` are those of dac-final-12 and top-12.
+`make signoff RECORD=1` on the build of 06cad6e from an empty `build/` ([runs/rebuild_final12.rst](runs/rebuild_final12.rst)) gave:
 
-The last top with a sign-off run was built at the weaker constraints: top-final-10, on dac-final-9 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)), whose release run gave SIGNOFF FAIL with 30 items passed and only the mutant check failed ([runs/zcal_top_release_final10.txt](runs/zcal_top_release_final10.txt)). The open items:
+- dac-final-12: SIGNOFF PASS, 29 checks ([runs/zcal_dac_signoff_final12.txt](runs/zcal_dac_signoff_final12.txt)), setup +10.3 ps, hold +0.6 ps.
+- top-12, on dac-final-12's views: SIGNOFF FAIL, 26 passed, failed crossings, slack and electrical, mutants open ([runs/zcal_top_signoff_top12.txt](runs/zcal_top_signoff_top12.txt)). The crossing and the slack miss (-276.4 ps in shift) came from the scan enable's new timing and were mended in the constraints (7ad5254 and a crossing entry for the bridge-ready synchronizer in shift); a sign-off run of those three checks on top-12 passes crossings and slack 42 of 42 (setup +19.4 ps, hold +0.6 ps) and leaves the slew pin below open.
+- Own checks on the same layouts: rule check zero on all three counts at both levels, scan shift through all 19 chains, the four-state reset check and the floorplan checks pass; flat timing fails hold (below).
+
+The views in `views/` are those of dac-final-12 and top-12. The open items:
 
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)); in `signoff/pending` |
-| `zcal_top` | sign-off of top-12 at the current constraints | not run | open |
+| `zcal_top` | slew at SS and TT, both modes (top-12) | 350 ps at SS, 329 ps at TT at one pin (`_45978_/B`), limit 320 ps | open: 138 um of M2 from a BUFx3 that placement's repair put 138 um from its load; needs an ECO on the routed top; in `signoff/pending` |
+| flat design | hold from the scan ports into the top's multiplier (top-12) | -7.0 ps at FF and -4.5 ps at SS in shift (`scan_en` to `u_multiplier.partial_low[0]_reg/SE`), -0.3 ps at FF in the functional mode (`scan_in[16]` to its SI) | open: `scripts/flat_timing.sh`; the top's own sign-off reads +4.3 and +15.7 ps on the same pins, a difference not yet explained (the ports' budgets count from the level's mean clock arrival, which may differ in the flat design); needs hold buffers on those pins by ECO |
 
 Release 1.0 is therefore not declared.
 
