@@ -279,3 +279,13 @@ before 7ad5254 gave the same -7.0 ps, so the change did not cause it. Why
 flat and level timing differ by 11 ps there was not found. The misses need
 hold buffers on those pins by an ECO on the routed top, which the next build
 has to carry.
+
+Layouts
+-------
+
+The final layouts of this build (``scripts/layout_png.py`` on the final
+DEF): the top with its four partitions, and the partition.
+
+.. image:: images/zcal_top_final12.png
+
+.. image:: images/zcal_dac_final12.png

@@ -2,7 +2,7 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_top, top-final-10](runs/images/zcal_top_final.png)
+![Final zcal_top, top-12](runs/images/zcal_top_final12.png)
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
