@@ -268,10 +268,23 @@ Own checks (``scripts/signoff.sh``; the flat timing ran with the shift SDC of
        ``u_multiplier.partial_low[0]_reg/SE``, ``operand_b[2]_reg`` and
        ``partial_low[14]_reg``; timed paths from ``scan_en`` into the top and
        every partition
+   * - flat clock, SS
+     - fail: insertion 585.7 ps (at most 600), skew 110.6 ps (at most 100);
+       the top's registers' mean arrival 555.0 ps, 60.0 ps after the
+       partitions' 494.9 ps (budget 35 ps); partition pins 259.6 to 261.6 ps
+   * - flat clock, FF
+     - pass: insertion 360.1 ps, skew 56.0 ps; the top's registers 21.4 ps
+       after the partitions'
    * - flat timing, bad inputs
      - both fail as they must, the held scan enable
        (``tests/cases/bad_scan_enable.sdc``) for the first time on a flat
        design
+
+The flat skew at SS is new: on top-final-10 the top's registers trailed the
+partitions' by 26.9 ps at SS, now by 60.0 ps, although the partition pins
+stand within 2 ps of one another and the views' latency (236.3 ps mean at SS)
+was read by the top's tree stage. Its cause was not looked for in this
+session.
 
 The top's sign-off reads hold +4.3 ps at FF in shift on the first of those
 pins and +15.7 ps at FF on the SI pin. The flat timing with the shift SDC
