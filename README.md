@@ -21,7 +21,7 @@ The views in `views/` are those of dac-final-12 and top-12. The open items:
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)); in `signoff/pending` |
 | `zcal_top` | slew at SS and TT, both modes (top-12) | 350 ps at SS, 329 ps at TT at one pin (`_45978_/B`), limit 320 ps | open: 138 um of M2 from a BUFx3 that placement's repair put 138 um from its load; needs an ECO on the routed top; in `signoff/pending` |
 | flat design | hold from the scan ports into the top's multiplier (top-12) | -7.0 ps at FF and -4.5 ps at SS in shift (`scan_en` to `u_multiplier.partial_low[0]_reg/SE`), -0.3 ps at FF in the functional mode (`scan_in[16]` to its SI) | open: `scripts/flat_timing.sh`; the top's own sign-off reads +4.3 and +15.7 ps on the same pins, a difference not yet explained (the ports' budgets count from the level's mean clock arrival, which may differ in the flat design); needs hold buffers on those pins by ECO |
-| flat design | clock skew at SS (top-12) | 110.6 ps over all flops, limit 100 ps; insertion 585.7 ps (limit 600); the top's registers 60.0 ps after the partitions' (budget 35 ps); at FF 56.0 ps | open: `scripts/check_clock.tcl`; cause not yet found (26.9 ps between the means on top-final-10) |
+| flat design | clock skew at SS (top-12) | 110.6 ps over all flops, limit 100 ps; insertion 585.7 ps (limit 600); the top's registers 60.0 ps after the partitions' (budget 35 ps); at FF 56.0 ps | open: `scripts/check_clock.tcl`; in the tree stage the reach buffers made one leaf 38 ps later than the partitions' registers and the balancing lifted the other leaves to it ([runs/rebuild_final12.rst](runs/rebuild_final12.rst)) |
 
 Release 1.0 is therefore not declared.
 
