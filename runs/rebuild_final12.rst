@@ -207,8 +207,8 @@ Sign-off
 --------
 
 ``make signoff RECORD=1`` then ran on this build at 10ff6c2, with the top's new views in ``views/`` (the layouts up to
-date, the hand-off views written again), from 03:15 to about 04:50 UTC with
-``THREADS=10``. The partition's run gave SIGNOFF PASS again (29 checks) and
+date, the hand-off views written again), from 03:15 to 04:55 UTC with
+``THREADS=10``; its tally was 15 steps passed and 3 failed (the top's sign-off, flat timing and the flat clock check at SS). The partition's run gave SIGNOFF PASS again (29 checks) and
 the top's SIGNOFF FAIL, 26 passed (``runs/zcal_top_signoff_top12.txt``):
 
 .. code-block:: text
