@@ -161,11 +161,11 @@ $(BUILD)/$(1)/4_trunk.odb: $(BUILD)/$(1)/4_trunk.hash
 	  REPORT=$(BUILD)/$(1)/reports/trunk.txt TRUNK_THREADS=$(if $(filter zcal_dac,$(1)),$(DAC_THREADS),$(TOP_THREADS)) \
 	  openroad -python -exit flow/lib/trunk_route.py)
 
-$(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/4_trunk.odb $(call BACK_SCRIPTS,$(1)) flow/lib/route.tcl $(2) FORCE
+$(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/4_trunk.odb $(call BACK_SCRIPTS,$(1)) flow/lib/route.tcl $(wildcard flow/$(1)/route.tcl) $(2) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
-	$$(call run_stage,$(1),5_route,DESIGN=$(1) $(OPENROAD_$(1)) flow/lib/route.tcl)
+	$$(call run_stage,$(1),5_route,DESIGN=$(1) $(OPENROAD_$(1)) $(or $(wildcard flow/$(1)/route.tcl),flow/lib/route.tcl))
 
 $(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/$(4).odb $(call BACK_SCRIPTS,$(1)) flow/lib/final.tcl $(2) FORCE
 	$$(call stamp)

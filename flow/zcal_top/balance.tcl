@@ -214,16 +214,20 @@ proc climb_early {early} {
 }
 
 # Pad each early leaf of clk with delay buffers at its input, one a round, until every leaf lies
-# within the window below the latest
+# within the window below the latest leaf of the first round. That ceiling stays fixed: a pad that
+# ends a leaf above it does not raise the others after it.
 proc pad_early_leaves {window rounds master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set padded 0
+  set ceiling ""
   for {set round 1} {$round <= $rounds} {incr round} {
     set leaves [leaf_arrivals clk]
     set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
     set earliest [tcl::mathfunc::min {*}[lmap leaf $leaves {lindex $leaf 1}]]
-    puts [format "balance: round %d, %d leaves of clk from %.1f to %.1f ps" $round [llength $leaves] $earliest $latest]
-    set early [lmap leaf $leaves {expr {[lindex $leaf 1] < $latest - $window ? [lindex $leaf 0] : [continue]}}]
+    if {$ceiling eq ""} { set ceiling $latest }
+    puts [format "balance: round %d, %d leaves of clk from %.1f to %.1f ps, ceiling %.1f ps" $round \
+      [llength $leaves] $earliest $latest $ceiling]
+    set early [lmap leaf $leaves {expr {[lindex $leaf 1] < $ceiling - $window ? [lindex $leaf 0] : [continue]}}]
     if {![llength $early]} break
     # Where every load of a tree buffer or clock gate is early, pad that driver once instead
     set early [climb_early $early]

@@ -129,21 +129,36 @@ foreach pin [concat [get_pins clock_*/Y] [get_pins u_dac*/clk]] {
 # Split the register trees' leaves that are too wide or too far-reaching
 source flow/$design/balance.tcl
 
-# Lengthen the chain while the latest leaf stays within the allowance after the partitions' registers.
-# The earlier leaves are padded up to it afterwards, so that the top's registers end in a window
-# around the partitions'.
+# Lengthen the chain one delay buffer at a time, and take back the last one if it puts the latest leaf
+# more than the allowance after the partitions' registers. One buffer that drives both register trees
+# adds about 50 ps at SS, more than the allowance, so no step is predicted from the one before. The
+# earlier leaves are padded up to the latest afterwards, so that the top's registers end in a window
+# below it.
 set partition_pins [get_pins u_dac*/clk]
 set chain 0
-set step 30.0
-set previous ""
 while 1 {
   estimate_parasitics -placement
   set target [expr {[mean_arrival $partition_pins] + $partition_latency}]
   set latest [tcl::mathfunc::max {*}[lmap leaf [leaf_arrivals clk] {lindex $leaf 1}]]
-  if {$previous ne ""} { set step [expr {$latest - $previous}] }
-  set previous $latest
   puts [format "trunk: latest leaf at %.1f ps, partitions' registers at %.1f ps, %d delay buffers" $latest $target $chain]
-  if {$latest + $step > $target + $late_allowance || $chain >= 24} break
+  if {$chain > 0 && $latest > $target + $late_allowance} {
+    # Hang the register trees back on the buffer's input and remove it
+    set buffer [$block findInst clock_delay_$chain]
+    set input [input_net $buffer]
+    set output [[lindex $register_loads 0] getNet]
+    foreach iterm $register_loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr chain -1
+    estimate_parasitics -placement
+    puts [format "trunk: delay buffer %d taken back, latest leaf at %.1f ps with %d" [expr {$chain + 1}] \
+      [tcl::mathfunc::max {*}[lmap leaf [leaf_arrivals clk] {lindex $leaf 1}]] $chain]
+    break
+  }
+  if {$chain >= 24} break
   incr chain
   set net [[lindex $register_loads 0] getNet]
   foreach iterm $register_loads {
