@@ -505,7 +505,11 @@ after the tree is built into two leaves driven from the same parent, so that
 no leaf's clock-pin slew depends on a long leaf net. The top's own
 registers hang on the same root, and the partitions' ``clk`` pins are given
 the partition's measured insertion delay, so the top's leaves are balanced to
-the partitions' total latency.
+the partitions' total latency. A delay buffer at the root of the top's register
+trees stays only if the latest leaf then ends at most 20 ps after the
+partitions' registers. Every leaf more than 25 ps before the latest leaf is
+then padded with delay buffers at its input, against the latest leaf as it
+stood before any padding, on placement estimates at SS.
 
 .. list-table::
    :header-rows: 1

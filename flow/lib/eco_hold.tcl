@@ -1,6 +1,7 @@
-# Hold buffers on a routed level, sourced by the timing ECO after its flavour swaps
+# Hold and slew buffers on a routed level, sourced by the timing ECO after its flavour swaps
 #
-# Each hold miss that the swaps left gets delay cells in front of its endpoint, beside the endpoint's
+# Each net still over its slew limit at SS gets a buffer halfway between its driver and its loads. Each
+# hold miss that the swaps left gets delay cells in front of its endpoint, beside the endpoint's
 # cell, where the endpoint's setup slack at SS pays for them. The cells are legalized, the wires of every
 # net whose pins were added or moved are removed, and only those nets are routed again: incremental
 # global routing, then detailed routing, which keeps every other wire. The registers fed by partition
@@ -8,24 +9,31 @@
 # their outputs late (see apply_boundary_hold_margin). Shift paths are included.
 
 set delay_cell BUFx2_ASAP7_75t_R
+set slew_buffer_cell BUFx4_ASAP7_75t_SL
 set block [ord::get_db_block]
 apply_boundary_hold_margin
 foreach port $test_controls {
   unset_case_analysis [get_ports $port]
 }
 
-# The worst hold slack of each endpoint over both corners
+# The worst hold slack of each endpoint over both corners, less the level's margin on paths from its
+# input ports (eco_port_hold_margin, 0 if unset)
 proc hold_misses {} {
+  global eco_port_hold_margin
+  set port_margin [expr {[info exists eco_port_hold_margin] ? $eco_port_hold_margin : 0}]
   set misses [dict create]
   foreach corner {FF SS} {
-    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                    -endpoint_path_count 1 -slack_max 0] {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin is_port]} continue
-      set name [get_full_name $pin]
-      set slack [get_property $path slack]
-      if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
-        dict set misses $name $slack
+    foreach {from margin} [list {} 0 [all_inputs -no_clocks] $port_margin] {
+      set options [expr {[llength $from] ? [list -from $from] : {}}]
+      foreach path [find_timing_paths {*}$options -path_delay min -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        set slack [expr {[get_property $path slack] - $margin}]
+        if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
+          dict set misses $name $slack
+        }
       }
     }
   }
@@ -49,9 +57,26 @@ proc functional_setup {names} {
   return $slacks
 }
 
+# The nets over their slew limit at SS that the flavour swap left, each with its driver and loads
+proc slew_misses {} {
+  with_output_to_variable slews { report_check_types -max_slew -violators -corner SS }
+  set nets [dict create]
+  foreach line [split $slews \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "eco_hold: the slew report names $name, which matches no pin"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  return $nets
+}
+
 set misses [hold_misses]
-puts "eco_hold: [dict size $misses] hold misses after the flavour swaps"
-if {[dict size $misses]} {
+set slow_nets [slew_misses]
+puts "eco_hold: [dict size $misses] hold misses and [dict size $slow_nets] nets over the slew limit after the flavour swaps"
+if {[dict size $misses] || [dict size $slow_nets]} {
   # Record where every cell stands, so that the nets of added and moved cells are known afterwards
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -59,6 +84,36 @@ if {[dict size $misses]} {
   }
   remove_fillers
   global_route -start_incremental
+
+  # A buffer halfway along each slow net, driving all of its loads. A clock net, a net of the drawn trunk
+  # or one driven from a port is left and reported.
+  set slew_buffers 0
+  dict for {name net} $slow_nets {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || ![llength $loads] || [[sta::sta_to_db_net $net] isDoNotTouch] \
+        || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco_hold: $name is over the slew limit and is left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found driver_x driver_y
+    set load_x 0
+    set load_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set load_x [expr {$load_x + $x / double([llength $loads])}]
+      set load_y [expr {$load_y + $y / double([llength $loads])}]
+    }
+    set x [ord::dbu_to_microns [expr {int(($driver_x + $load_x) / 2)}]]
+    set y [ord::dbu_to_microns [expr {int(($driver_y + $load_y) / 2)}]]
+    set buffer eco_slew_$slew_buffers
+    insert_buffer -buffer_cell $slew_buffer_cell -load_pins $loads -location [list $x $y] -buffer_name $buffer \
+      -net_name ${buffer}_net
+    puts [format "eco_hold: %s over the slew limit, a buffer at (%.1f, %.1f) um between its driver and %d loads" \
+      $name $x $y [llength $loads]]
+    incr slew_buffers
+  }
+  set misses [hold_misses]
 
   # Up to three rounds: one delay cell per miss and round, where setup at SS keeps twice the margin
   set added {}
