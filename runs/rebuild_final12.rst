@@ -285,13 +285,13 @@ partitions' by 26.9 ps at SS, now by 60.0 ps, although the partition pins
 stand within 2 ps of one another and the views' latency (236.3 ps mean at SS)
 was read by the top's tree stage. The tree stage's log already shows it on
 placement estimates: the latest leaf of ``clk`` was at 522.4 ps against the
-partitions' registers at 538.7 ps, and at 572.9 ps against 534.7 ps once the
-15 reach buffers were added (five sinks of ``clknet_leaf_2_clk_regs`` were
-66.2 um from their buffer). The balancing rounds then lifted the other 459
-leaves into the window below that latest leaf (565.0 to 594.7 ps after 387
-delay buffers), 30 to 60 ps after the partitions' registers. A lead for the
-next build, not yet tried: keep the reach buffers off the latest path, or
-balance to the partitions' arrival rather than to the latest leaf.
+partitions' registers at 538.7 ps with the 15 reach buffers in place, and at
+572.9 ps against 534.7 ps once the root delay chain's first buffer was added
+(50.5 ps, where the chain had predicted 30). The balancing rounds then lifted
+the other 459 leaves into the window below that latest leaf (565.0 to
+594.7 ps after 387 delay buffers), 30 to 60 ps after the partitions'
+registers. Cause and fix are in `Top rebuilt from its tree stage with the
+balancing mended <rebuild_top13.rst>`_.
 
 The top's sign-off reads hold +4.3 ps at FF in shift on the first of those
 pins and +15.7 ps at FF on the SI pin. The flat timing with the shift SDC

@@ -476,6 +476,20 @@ count are not measured before routing.
      - 51,646 at the route stage
      - 75,613
      - `Rebuild with the trim-clock leaf split and the bus pipelines kept apart <rebuild_final12.rst>`_
+   * - top-13
+     - ``zcal_top``
+     - final layout, top-12 redone from its tree stage at cfe18f6 and b67c7f8
+       on dac-final-12's views (root delay buffer taken back, fixed padding
+       ceiling, route stage's incremental session split ahead of hold
+       repair); SIGNOFF OPEN on mutants alone, 29 passed
+     - +21.9 (sign-off)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0 (router, five iterations, and the sign-off routing check)
+     - 51,221 at the route stage
+     - 75,613
+     - `Top rebuilt from its tree stage with the balancing mended <rebuild_top13.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

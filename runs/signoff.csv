@@ -23,17 +23,17 @@ zcal_top,bench_dft_pass_cycles,512
 zcal_top,bench_fold_samples_per_cycle,4
 zcal_top,bench_stream_end_ns,13508
 zcal_top,bench_stream_start_ns,1199
-zcal_top,cell_area_um2,5912.32
+zcal_top,cell_area_um2,5874.52
 zcal_top,core_area_um2,75612.9
 zcal_top,dft_pass_lane_cycles,512
 zcal_top,die_area_um2,76382.2
-zcal_top,excepted_endpoints,15574
-zcal_top,exceptions,19
-zcal_top,hold_slack_ns,0.000573
+zcal_top,excepted_endpoints,21452
+zcal_top,exceptions,20
+zcal_top,hold_slack_ns,0.008683
 zcal_top,max_delays_ns,10.909
 zcal_top,period_ns,0.909
-zcal_top,power_mw,229.858
-zcal_top,setup_slack_ns,-0.276379
+zcal_top,power_mw,229.626
+zcal_top,setup_slack_ns,0.021932
 zcal_top,synth_cells,36024
 zcal_top,timed_endpoints,33532
-zcal_top,wire_length_um,339375
+zcal_top,wire_length_um,339493

@@ -2,51 +2,50 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_top, top-12](runs/images/zcal_top_final12.png)
+![Final zcal_top, top-13](runs/images/zcal_top_final13.png)
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
-**`zcal_dac` is signed off at the current constraints; `zcal_top` is not.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
+**`zcal_dac` is signed off at the current constraints; `zcal_top` is not: its sign-off is OPEN on the mutant check alone.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
 
-`make signoff RECORD=1` on the build of 06cad6e from an empty `build/` ([runs/rebuild_final12.rst](runs/rebuild_final12.rst)) gave:
+The current layouts are dac-final-12 (the build of 06cad6e from an empty `build/`, [runs/rebuild_final12.rst](runs/rebuild_final12.rst)) and top-13, the top redone from its tree stage on the same placement at cfe18f6 and b67c7f8 ([runs/rebuild_top13.rst](runs/rebuild_top13.rst)). `make signoff RECORD=1` on them gave:
 
-- dac-final-12: SIGNOFF PASS, 29 checks ([runs/zcal_dac_signoff_final12.txt](runs/zcal_dac_signoff_final12.txt)), setup +10.3 ps, hold +0.6 ps.
-- top-12, on dac-final-12's views: SIGNOFF FAIL, 26 passed, failed crossings, slack and electrical, mutants open ([runs/zcal_top_signoff_top12.txt](runs/zcal_top_signoff_top12.txt)). The crossing and the slack miss (-276.4 ps in shift) came from the scan enable's new timing and were mended in the constraints (7ad5254 and a crossing entry for the bridge-ready synchronizer in shift); a sign-off run of those three checks on top-12 passes crossings and slack 42 of 42 (setup +19.4 ps, hold +0.6 ps) and leaves the slew pin below open.
-- Own checks on the same layouts: rule check zero on all three counts at both levels, scan shift through all 19 chains, the four-state reset check and the floorplan checks pass; flat timing fails hold and the flat clock check fails skew at SS (below).
+- dac-final-12: SIGNOFF PASS, 29 checks, setup +10.3 ps, hold +0.6 ps (the same figures as on the build of 06cad6e, [runs/zcal_dac_signoff_final12.txt](runs/zcal_dac_signoff_final12.txt)).
+- top-13, on dac-final-12's views: SIGNOFF OPEN, 29 passed, open: mutants ([runs/zcal_top_signoff_top13.txt](runs/zcal_top_signoff_top13.txt)); setup +21.9 ps, hold +8.7 ps. The `signoff` step of `make signoff` counts an OPEN verdict as passed, because the command exits 0; only SIGNOFF PASS signs a level off.
+- Own checks on the same layouts, all 18 steps passed: flat timing meets setup (+12.8 ps at SS) and hold (+0.6 ps at FF, inside the partitions; `scan_en` into the top's multiplier +17.9 ps at FF) in both modes; the flat clock check gives insertion 532.6 ps and skew 65.3 ps at SS (343.7 and 55.7 ps at FF), the top's registers 1.8 ps before the partitions' at SS; the rule check counts zero on all three rules at both levels; scan shift passes through all 19 chains; the four-state reset check and the floorplan checks pass.
 
-The views in `views/` are those of dac-final-12 and top-12. The open items:
+The views in `views/` are those of dac-final-12 and top-13. The open item:
 
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)); in `signoff/pending` |
-| `zcal_top` | slew at SS and TT, both modes (top-12) | 350 ps at SS, 329 ps at TT at one pin (`_45978_/B`), limit 320 ps | open: 138 um of M2 from a BUFx3 that placement's repair put 138 um from its load; needs an ECO on the routed top; in `signoff/pending` |
-| flat design | hold from the scan ports into the top's multiplier (top-12) | -7.0 ps at FF and -4.5 ps at SS in shift (`scan_en` to `u_multiplier.partial_low[0]_reg/SE`), -0.3 ps at FF in the functional mode (`scan_in[16]` to its SI) | open: `scripts/flat_timing.sh`; the top's own sign-off reads +4.3 and +15.7 ps on the same pins, a difference not yet explained (the ports' budgets count from the level's mean clock arrival, which may differ in the flat design); needs hold buffers on those pins by ECO |
-| flat design | clock skew at SS (top-12) | 110.6 ps over all flops, limit 100 ps; insertion 585.7 ps (limit 600); the top's registers 60.0 ps after the partitions' (budget 35 ps); at FF 56.0 ps | open: `scripts/check_clock.tcl`; in the tree stage the reach buffers made one leaf 38 ps later than the partitions' registers and the balancing lifted the other leaves to it ([runs/rebuild_final12.rst](runs/rebuild_final12.rst)) |
+
+top-12's slew pin, its flat hold misses from the scan ports and its flat clock skew at SS are gone in top-13. The cause and the fix of each are in [runs/rebuild_top13.rst](runs/rebuild_top13.rst).
 
 Release 1.0 is therefore not declared.
 
 ## Targets and results
 
-Every figure is from dac-final-9 and top-final-10 (the build of 2270b57, the top redone from its trunk stage at b506066), at the constraints before d1c36d8, from the sign-off step of that build or, for mutant and coverage figures, the release runs. dac-final-10's figures at the current constraints are in [runs/rebuild_final11.rst](runs/rebuild_final11.rst). Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
+Timing, cells, SLVT share, utilization, port registers, clock, rule check, DRC, LVS and scan figures are from dac-final-12 and top-13 and the sign-off step of 2026-12-24 (`make signoff RECORD=1`, [runs/rebuild_top13.rst](runs/rebuild_top13.rst)). Throughput, DFT pass, coverage, mutant and IR-drop figures are from dac-final-9 and top-final-10 (the build of 2270b57) at the constraints before d1c36d8, from that build's sign-off step or, for mutant and coverage figures, its release runs; the sign-off step of 2026-12-24 passed those checks again, except the top's mutants (open), without their figures being copied here. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.5 ps, `zcal_top` +14.3 ps; flat design +12.9 ps | sign-off; `scripts/flat_timing.sh` |
-| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +2.5 ps, `zcal_top` +0.9 ps, sign-off; flat design +0.9 ps at FF and +20.0 ps at SS in both modes | sign-off; `scripts/flat_timing.sh` |
+| core clock at SS, 5% OCV, 27 ps uncertainty | 909 ps | setup slack `zcal_dac` +10.3 ps, `zcal_top` +21.9 ps; flat design +12.8 ps | sign-off; `scripts/flat_timing.sh` |
+| hold at FF and TT, 8 ps uncertainty | met | `zcal_dac` +0.6 ps, `zcal_top` +8.7 ps, sign-off; flat design +0.6 ps at FF and +19.2 ps at SS in both modes | sign-off; `scripts/flat_timing.sh` |
 | folding throughput | 4 samples per cycle per DAC | 4.0 | bench run `workload` |
 | DFT pass, cycles times lanes | at most 512 | 512 (`LANES` = 1) | bench run `workload` |
 | RTL coverage, lines and branches | 90% | `zcal_dac` 99.4% and 98.0%, `zcal_top` 98.7% and 97.4% | sign-off |
 | mutants caught | 85%, 70% in control logic | `zcal_dac` 86.7% and 85% on its main bench alone, `zcal_top` 83.3% and 85% (open) | sign-off release runs; [runs/mutants.rst](runs/mutants.rst) |
-| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 35,149 (`zcal_top`) | sign-off |
+| cells at synthesis | ceilings 44,000 and 34,000 (1.5 times allowed) | 26,801 (`zcal_dac`), 36,024 (`zcal_top`) | sign-off |
 | clock fanout | at most 20 | met at both levels | sign-off |
-| SLVT share per level | at most 32% | 12.5% (`zcal_dac`), 9.6% (`zcal_top`) | `scripts/check_floorplan.tcl` |
-| partition utilization | starts at 54% | 54.0% at the floorplan, 59.7% with padding in the final layout | sign-off; `scripts/check_floorplan.tcl` |
-| register within 10 um of each partition port | every port | worst 8.2 um | `scripts/check_floorplan.tcl` |
+| SLVT share per level | at most 32% | 12.4% (`zcal_dac`), 11.5% (`zcal_top`) | `scripts/check_floorplan.tcl` |
+| partition utilization | starts at 54% | 54.0% at the floorplan, 60.2% with padding in the final layout | sign-off; `scripts/check_floorplan.tcl` |
+| register within 10 um of each partition port | every port | worst 4.9 um | `scripts/check_floorplan.tcl` |
 | channels between partitions | at most 12 um | 10.56 um | `scripts/check_floorplan.tcl` |
-| insertion delay, any flop of the flat design | at most 600 ps | 547.9 ps at SS, 351.5 ps at FF; partition `clk` pins within 14.6 ps at SS | `scripts/check_clock.tcl` (flat) |
-| skew across all flops of the flat design | at most 100 ps | 75.9 ps at SS, 56.5 ps at FF | `scripts/check_clock.tcl` |
+| insertion delay, any flop of the flat design | at most 600 ps | 532.6 ps at SS, 343.7 ps at FF; partition `clk` pins within 2.3 ps at SS | `scripts/check_clock.tcl` (flat) |
+| skew across all flops of the flat design | at most 100 ps | 65.3 ps at SS, 55.7 ps at FF | `scripts/check_clock.tcl` |
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%, `zcal_top` 1.41% (9.84 mV, the worse of VDD and VSS) | sign-off |
-| manufacturability rule check | zero counts | 0 on all three rules at both levels (`zcal_top`: 94 trunk nets, 2,658 segments and patches below the trunk layers examined), and no unlisted clock net over 50 um at either level | `scripts/check_rules.py`, [runs/rules_report.txt](runs/rules_report.txt) |
+| manufacturability rule check | zero counts | 0 on all three rules at both levels (`zcal_top`: 106 trunk nets, 2,577 segments and patches below the trunk layers examined), and no unlisted clock net over 50 um at either level | `scripts/check_rules.py`, [runs/rules_report.txt](runs/rules_report.txt) |
 | DRC and LVS | kit decks | DRC, LVS and the sign-off routing check clean at both levels | sign-off |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
