@@ -2,7 +2,7 @@
 
 # Thread counts of the recorded runs: the layout of each level repeats exactly only at a fixed count
 DAC_THREADS ?= 6
-TOP_THREADS ?= 10
+TOP_THREADS ?= 12
 THREADS ?= 10
 RTL_DIR ?= rtl
 BUILD := build

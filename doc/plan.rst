@@ -668,6 +668,13 @@ M9 straps of 0.8 and 1.6 um at 9.6 and 19.2 um and M7 wires in every fourth
 period, the top dropped 5.06% on VDD and 6.25% on VSS (top-eco-1); with
 the grid above, 1.35% and 1.41% (top-final-5).
 
+The flow drops single-cut vias between straps of neighbouring layers where
+they cross, and only where both of the via's metal pads lie inside the two
+straps. A pad that stands out of a strap makes a step in the merged metal,
+which the kit forbids on M4 to M7 (a wire may not bend). In the top's channels
+between partitions, some M5 straps of pdngen end inside an M6 strap, so that
+crossing has no via.
+
 Manufacturability rules
 -----------------------
 
@@ -701,6 +708,26 @@ M3 0.036 um, M4 and M5 0.048 um), measured along the centreline outside the
 net's own pin shapes. Minimum-area patches are not segments. The check is
 seen to fail on a wire on a reserved track, on a 1 um M4 jog on a trunk net,
 and on a long clock run split into three short nets that are not listed.
+
+Two of the kit's wire rules are also measured over each whole final GDS, the
+top with its partitions merged, by ``scripts/check_wires.py``. The sign-off
+DRC reads only a sample of windows on a die of this size, and the kit's deck
+sizes M5 and M7 along their own direction where it checks line ends on
+adjacent tracks, so it measures no such gap on those layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - measured as
+   * - M4.AUX.3 to M7.AUX.3, a wire may not bend
+     - inner corners of the merged metal of each layer
+   * - M4.S.2 to M7.S.4, 40 nm at a line end
+     - the gap between facing line ends (edges across the routing direction,
+       up to 0.5 um long) on the same or an adjacent track
+
+The check fails on a strap end with a via pad standing out of it, and on two
+M7 line ends 20 nm apart on adjacent tracks (``tests/cases/bad_wires.py``).
 
 Timing
 ------

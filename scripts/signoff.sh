@@ -75,6 +75,18 @@ top_job=$!
   step rules_bad_trunk_split env LEVEL=zcal_dac DB=build/zcal_dac/6_final.odb BAD_DB="$out/bad_trunk_split.odb" \
     openroad -python -exit -threads 1 tests/cases/bad_trunk_split.py
 
+  # Bends and line-end gaps of M4 to M7 over each whole layout, the top with its partitions merged.
+  # The sign-off deck reads only some windows of a large die, and it misses line ends on adjacent M5 and
+  # M7 tracks.
+  python="${PYTHON_EXE:-python3}"
+  for level in zcal_dac zcal_top; do
+    step "wires_$level" "$python" scripts/check_wires.py build/$level/6_final.gds --top $level
+  done
+  for case in bend gap; do
+    step "wires_bad_${case}_input" "$python" tests/cases/bad_wires.py "$out/bad_wires_$case.gds" $case
+    step_fails "wires_bad_$case" "$python" scripts/check_wires.py "$out/bad_wires_$case.gds"
+  done
+
   # Four-state reset run on the RTL
   step reset_xcheck scripts/reset_xcheck.sh
 

@@ -139,12 +139,38 @@ proc supply_shapes {net layer_name} {
   return $shapes
 }
 
-# Drop single-cut vias on a grid over every crossing of a net's shapes on two neighbouring layers
+# The metal pads of a via on two layers, as rectangles in dbu about its centre
+proc via_pads {via lower upper} {
+  set pads [dict create]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    dict set pads [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![dict exists $pads $lower] || ![dict exists $pads $upper]} {
+    error "straps: via [$via getName] has no pad on $lower or $upper"
+  }
+  return [list [dict get $pads $lower] [dict get $pads $upper]]
+}
+
+# Whether a pad, moved to a via centre, lies inside a shape. A pad that stands out of the wire under it
+# makes a step in the merged metal, which the kit's rules forbid on M4 to M7 (a wire may not bend).
+proc pad_inside {pad x y shape} {
+  lassign $pad px1 py1 px2 py2
+  lassign $shape sx1 sy1 sx2 sy2
+  return [expr {$x + $px1 >= $sx1 && $x + $px2 <= $sx2 && $y + $py1 >= $sy1 && $y + $py2 <= $sy2}]
+}
+
+# Drop single-cut vias on a grid over every crossing of a net's shapes on two neighbouring layers. A via
+# stands only where both of its pads lie inside the shapes that it joins: where one strap ends inside
+# the other, as pdngen's straps do in the channels between partitions, that crossing gets no via.
 proc connect_layers {lower upper via_name cut_pitch} {
   global supply_wire tech units
   set via [$tech findVia $via_name]
+  lassign [via_pads $via $lower $upper] lower_pad upper_pad
   set pitch [expr {round($cut_pitch * $units)}]
   set count 0
+  set skipped 0
   foreach net {VDD VSS} {
     set upper_shapes [supply_shapes $net $upper]
     foreach low_shape [supply_shapes $net $lower] {
@@ -162,14 +188,20 @@ proc connect_layers {lower upper via_name cut_pitch} {
         set y0 [expr {($y1 + $y2) / 2 - ($rows - 1) * $pitch / 2}]
         for {set column 0} {$column < $columns} {incr column} {
           for {set row 0} {$row < $rows} {incr row} {
-            odb::dbSBox_create $supply_wire($net) $via [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}] STRIPE
+            set x [expr {$x0 + $column * $pitch}]
+            set y [expr {$y0 + $row * $pitch}]
+            if {![pad_inside $lower_pad $x $y $low_shape] || ![pad_inside $upper_pad $x $y $high_shape]} {
+              incr skipped
+              continue
+            }
+            odb::dbSBox_create $supply_wire($net) $via $x $y STRIPE
             incr count
           }
         }
       }
     }
   }
-  puts "straps: $count vias $via_name between $lower and $upper"
+  puts "straps: $count vias $via_name between $lower and $upper, $skipped left out where a pad stands out of its strap"
 }
 
 set stack [concat M5 $reserved_layers [dict keys $upper_straps]]
