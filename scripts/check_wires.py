@@ -14,6 +14,12 @@ TIP_GAP = 40
 TIP_LENGTH = 500
 
 
+def stop(message):
+    """A check that cannot run fails, with status 2 apart from the status 1 of faults found."""
+    print(f"check_wires: ERROR {message}")
+    sys.exit(2)
+
+
 def tip_gaps(tips, horizontal, pitch, scale):
     """Pairs of facing line ends on one track or adjacent tracks closer than TIP_GAP, as (gap, x, y)."""
     reach = int(round(((pitch) ** 2 + TIP_GAP ** 2) ** 0.5 / scale)) + 1
@@ -44,10 +50,13 @@ def main():
     args = parser.parse_args()
 
     layout = db.Layout()
-    layout.read(args.gds)
+    try:
+        layout.read(args.gds)
+    except RuntimeError as error:
+        stop(f"cannot read {args.gds}: {error}")
     top = layout.cell(args.top) if args.top else layout.top_cell()
     if top is None:
-        sys.exit(f"check_wires: no top cell in {args.gds}")
+        stop(f"no top cell in {args.gds}")
     scale = layout.dbu * 1000
     print(f"check_wires: {args.gds}, top cell {top.name}, {layout.dbu * 1000:g} nm a unit")
 
@@ -55,12 +64,12 @@ def main():
     for name, number, direction, width, pitch in LAYERS:
         index = layout.find_layer(number, 0)
         if index is None:
-            sys.exit(f"check_wires: layer {name} ({number}/0) missing from {args.gds}")
+            stop(f"layer {name} ({number}/0) missing from {args.gds}")
         region = db.Region(top.begin_shapes_rec(index))
         region.merged_semantics = True
         region.merge()
         if region.is_empty():
-            sys.exit(f"check_wires: layer {name} is empty")
+            stop(f"layer {name} is empty")
 
         # Inner corners: a wire of one layer may not bend, and a pad may not stand out of its wire
         bends = region.corners_dots(90.0, 90.0)
@@ -89,4 +98,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        status = main()
+    except Exception as error:  # noqa: BLE001
+        stop(f"{type(error).__name__}: {error}")
+    sys.exit(status)

@@ -45,6 +45,14 @@ step_fails() {
   record "$name" $((status == 0 ? 1 : 0))
 }
 
+# Expect a check to find faults (status 1), not to stop on an error of its own
+expect_faults() {
+  "$@"
+  local status=$?
+  echo "exit status $status, 1 expected"
+  [ "$status" -eq 1 ]
+}
+
 # Start the function checks of both levels
 for level in zcal_dac zcal_top; do
   echo "ci: signoff $level lock,design,bench,mutants,coverage in the background"
@@ -62,6 +70,22 @@ step reset_xcheck scripts/reset_xcheck.sh
 rm -rf "$out/lost_reset" && mkdir -p "$out/lost_reset" && cp -r rtl "$out/lost_reset/"
 patch -s -d "$out/lost_reset" -p1 < tests/cases/xcheck_lost_reset.patch
 step_fails reset_xcheck_lost_reset scripts/reset_xcheck.sh "$out/lost_reset/rtl"
+
+# Testbench at four correlator lanes, and the same on a copy with a lane 1 twiddle never loaded
+step lanes_bench scripts/lanes_bench.sh rtl "$out/lanes4"
+rm -rf "$out/lane1_twiddle" && mkdir -p "$out/lane1_twiddle" && cp -r rtl "$out/lane1_twiddle/"
+patch -s -d "$out/lane1_twiddle" -p1 < tests/cases/correlator_lane1_twiddle.patch
+step lanes_bench_lane1_twiddle expect_faults scripts/lanes_bench.sh "$out/lane1_twiddle/rtl" "$out/lanes4_lane1_twiddle"
+
+# Wire-shape check on legal wires, then on a bend and on a line-end gap
+python="${PYTHON_EXE:-python3}"
+for case in good bend gap; do
+  step "wires_${case}_input" "$python" tests/cases/bad_wires.py "$out/wires_$case.gds" $case
+done
+step wires_good "$python" scripts/check_wires.py "$out/wires_good.gds"
+for case in bend gap; do
+  step "wires_$case" expect_faults "$python" scripts/check_wires.py "$out/wires_$case.gds"
+done
 
 # Partition through placement, then its floorplan and early sign-off checks
 step dac_place make dac-place dac-png DAC_THREADS="$threads"

@@ -48,6 +48,14 @@ step_fails() {
   fi
 }
 
+# Expect a check to find faults (status 1), not to stop on an error of its own
+expect_faults() {
+  "$@"
+  local status=$?
+  echo "exit status $status, 1 expected"
+  [ "$status" -eq 1 ]
+}
+
 # The partition's sign-off runs first, because the top's levels check needs the partition's verdict on
 # the same layout: run beside it, the top's check found none (top-final-7). The own checks then run
 # beside the top's sign-off on the remaining cores.
@@ -84,7 +92,7 @@ top_job=$!
   done
   for case in bend gap; do
     step "wires_bad_${case}_input" "$python" tests/cases/bad_wires.py "$out/bad_wires_$case.gds" $case
-    step_fails "wires_bad_$case" "$python" scripts/check_wires.py "$out/bad_wires_$case.gds"
+    step "wires_bad_$case" expect_faults "$python" scripts/check_wires.py "$out/bad_wires_$case.gds"
   done
 
   # Four-state reset run on the RTL

@@ -251,7 +251,7 @@ module zcal_tb;
       session_tone[tone_sessions % 256] <= tone_select;
       tone_sessions <= tone_sessions + 1;
     end
-    if (tone_enable && tone_enable_seen && tone_select != tone_previous)
+    if (tone_enable && tone_enable_seen && tone_select !== tone_previous)
       fail("tone_select changed during a tone session");
     if (!tone_enable && tone_enable_seen) tone_off_cycle <= cycle;
     tone_enable_seen <= tone_enable;
@@ -268,7 +268,7 @@ module zcal_tb;
         update_count[d] <= update_count[d] + 1;
         update_value[d] <= trim_value[d];
       end
-      if (rst_n && rst_n_sampled && trim_value[d] != trim_previous[d] && !trim_update[d])
+      if (rst_n && rst_n_sampled && trim_value[d] !== trim_previous[d] && !trim_update[d])
         fail($sformatf("trim%0d_value changed without trim%0d_update", d, d));
       trim_previous[d] <= trim_value[d];
     end
@@ -340,10 +340,10 @@ module zcal_tb;
     do begin
       @(posedge pclk);
       waited++;
-    end while (!apb_ready && waited < 100);
+    end while (apb_ready !== 1'b1 && waited < 100);
     rdata = apb_rdata;
     slverr = apb_slverr;
-    if (!apb_ready) begin
+    if (apb_ready !== 1'b1) begin
       fail($sformatf("APB %s of 0x%03h never completed", write ? "write" : "read", address));
       slverr = 1;
       rdata = '0;
@@ -411,7 +411,7 @@ module zcal_tb;
     int stray = 0;
     while (!irq && $realtime < deadline) begin
       read_reg(TRIM + 12'(4 * i), data);
-      if (data[9:0] != trim_plan[i] && data[9:0] != trim_final[i]) stray++;
+      if (data[9:0] !== trim_plan[i] && data[9:0] !== trim_final[i]) stray++;
       i = (i + 1) % 96;
       reads++;
     end
@@ -427,7 +427,7 @@ module zcal_tb;
     do begin
       repeat (20) @(posedge pclk);
       read_reg(STATUS, data);
-    end while (data[bit_index] != value && $realtime < deadline);
+    end while (data[bit_index] !== value && $realtime < deadline);
     check(data[bit_index] == value, $sformatf("STATUS bit %0d not %0d within %0d us", bit_index, value, limit_us));
   endtask
 
@@ -558,7 +558,7 @@ module zcal_tb;
           read_reg(MEAS_DATA_LO, low);
           read_reg(MEAS_DATA_HI, high);
           compared++;
-          if ({high, low} != expected_words[address]) begin
+          if ({high, low} !== expected_words[address]) begin
             bad[d]++;
             fail($sformatf("store %0d word {%0d,%0d,%0d} is %016h, expected %016h", store, d, t, p,
                            {high, low}, expected_words[address]));

@@ -68,7 +68,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model tests, the case-file check, the four-state reset check, the partition through placement with its floorplan and rule checks, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants,coverage` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`.
+It runs the model tests, the case-file check, the four-state reset check, the testbench at four correlator lanes, the wire-shape check on its bad inputs, the partition through placement with its floorplan and rule checks, `signoff run --early` at both levels, and `signoff run --only lock,design,bench,mutants,coverage` at both levels. It closes with a line of passed and failed steps. Open items stand in `signoff/pending`.
 
 A plain `make signoff` builds both levels from the RTL to GDS, writes the hand-off views, and then runs `scripts/signoff.sh`: `signoff run` on `signoff/zcal_dac.toml`, then on `signoff/zcal_top.toml` on 10 threads beside the project's own checks on 5. Its default layout thread counts are those of the recorded runs (the partition on 6 threads, the top on 12), because routing repeats exactly only at the same count. `make -j2 signoff` lets the top's synthesis run beside the partition.
 
@@ -114,7 +114,7 @@ The sign-off command does not measure everything the specification asks for. The
 |---|---|---|
 | `scripts/check_floorplan.tcl` | macro columns and orientation, halos, pin sides, a register within 10 um of every partition port, utilization, SLVT share, reserved-track obstructions, routing layers, scan flops; at the top the partition row, channels and store block | `tests/cases/bad_floorplan.tcl`, in `make check` |
 | `scripts/check_rules.py` | the manufacturability rules on a placed or routed database: wire on reserved M6 and M7 tracks; on the stored trunk list, segments below the trunk layers other than the drop at a pin (vias and at most one track pitch a layer), and clock nets outside the list that reach more than 50 um; padded cells without a free site on each side | `tests/cases/bad_reserved_wire.tcl` (`make check`), `bad_trunk_jog.py` and `bad_trunk_split.py` (`make signoff`) |
-| `scripts/check_wires.py` | over each whole final GDS, the top with its partitions merged: no bend on M4 to M7, and 40 nm between facing line ends on the same or an adjacent track (the sign-off DRC reads only a sample of the top's windows, and its deck measures no line ends on adjacent M5 and M7 tracks) | `tests/cases/bad_wires.py` (`make signoff`) |
+| `scripts/check_wires.py` | over each whole final GDS, the top with its partitions merged: no bend on M4 to M7, and 40 nm between facing line ends on the same or an adjacent track (the sign-off DRC reads only a sample of the top's windows, and its deck measures no line ends on adjacent M5 and M7 tracks) | `tests/cases/bad_wires.py` (`make check` and `make signoff`) |
 | `scripts/rules_report.sh` | the rule-check report of both final layouts, with the objects checked and the trunk nets | a missing count fails it |
 | `scripts/check_views.py` | every LEF pin of both levels has a Liberty pin at SS, TT and FF, a netlist port and a GDS label, the top's pins lie on their planned edges, and the SDC stands alone | `tests/cases/bad_lef_pin.sh` (`make views`) |
 | `scripts/view_arcs.tcl` | the worst hold and setup slack through each partition's `cmd_*`, `twd_*` and `rsp_data[13]` pins, over the partition's timing view or flat, for comparing the two | none: it reports figures and judges nothing |
@@ -123,3 +123,4 @@ The sign-off command does not measure everything the specification asks for. The
 | `scripts/flat_timing.tcl` | setup and hold of the flat design from both levels' netlists and SPEF, at SS and FF in both modes, with every loaded net annotated and, in shift, timed paths from `scan_en` into the top and each partition | `tests/cases/bad_spef_net.sh`, `tests/cases/bad_scan_enable.sdc` (`make signoff`) |
 | `scripts/scan_shift.sh` | a pattern shifted through every chain of a final netlist, the top with its partitions (19 chains) | `tests/cases/bad_scan_chain.tcl` and `bad_scan_netlist.tcl` |
 | `scripts/reset_xcheck.sh` | no control output of `zcal_top` unknown after both resets and after each alone (Icarus, four-state) | `tests/cases/xcheck_lost_reset.patch`, in `make check` |
+| `scripts/lanes_bench.sh` | the testbench runs `workload`, `calibrate`, `solve` and `solve_s1` on a copy of the RTL with `LANES` set to 4, against the `_lanes4` expected files | `tests/cases/correlator_lane1_twiddle.patch`, in `make check` |
