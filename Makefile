@@ -136,7 +136,7 @@ $(eval $(call level_rules,zcal_top,$(DAC_VIEWS),$(DAC_MODELS),$(RTL_FILES)))
 
 # Back end per level: scan chains, clock tree, routing and the final layout. $(1) level, $(2) the
 # partition's views that the level reads, $(3) the GDS of its hardened blocks, $(4) the routed
-# database that the final stage reads.
+# database that the supply-gap stage reads.
 BACK_SCRIPTS = flow/lib/kit.tcl flow/lib/common.tcl flow/lib/reports.tcl flow/lib/corner_reports.tcl \
 	flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/constraints/$(1)_func.sdc
 
@@ -167,11 +167,19 @@ $(BUILD)/$(1)/5_route.hash: $(BUILD)/$(1)/4_trunk.odb $(call BACK_SCRIPTS,$(1)) 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.hash
 	$$(call run_stage,$(1),5_route,DESIGN=$(1) $(OPENROAD_$(1)) $(or $(wildcard flow/$(1)/route.tcl),flow/lib/route.tcl))
 
-$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/$(4).odb $(call BACK_SCRIPTS,$(1)) flow/lib/final.tcl $(2) FORCE
+# Take out the supply's rail stacks whose pads leave a line end too close to another
+$(BUILD)/$(1)/5_gaps.hash: $(BUILD)/$(1)/$(4).odb flow/lib/supply_gaps.py scripts/check_rules.py FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/5_gaps.odb: $(BUILD)/$(1)/5_gaps.hash
+	$$(call run_stage,$(1),5_gaps,DESIGN=$(1) IN=$(BUILD)/$(1)/$(4).odb OUT=$$@ REPORT=$(BUILD)/$(1)/reports/supply_gaps.txt \
+	  openroad -python -exit -threads 1 flow/lib/supply_gaps.py)
+
+$(BUILD)/$(1)/6_final.hash: $(BUILD)/$(1)/5_gaps.odb $(call BACK_SCRIPTS,$(1)) flow/lib/final.tcl $(2) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/6_final.hash
-	$$(call run_stage,$(1),6_final,DESIGN=$(1) ROUTED=$(4) $(OPENROAD_$(1)) flow/lib/final.tcl)
+	$$(call run_stage,$(1),6_final,DESIGN=$(1) ROUTED=5_gaps $(OPENROAD_$(1)) flow/lib/final.tcl)
 
 # Stream the GDS with the platform's layer map and cell layouts. The memories have no layout, so they
 # stay as empty cells.

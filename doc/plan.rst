@@ -729,6 +729,13 @@ adjacent tracks, so it measures no such gap on those layers.
 The check fails on a strap end with a via pad standing out of it, and on two
 M7 line ends 20 nm apart on adjacent tracks (``tests/cases/bad_wires.py``).
 
+The technology LEF gives the router no rule for line ends on adjacent tracks,
+and it ends wires a few nm from the M4 pads of the supply's stacks from the
+M2 rails to the M5 straps. Ahead of the final stage, the flow measures these
+gaps on the routed database as the check does, and takes out each stack whose
+pad makes one, as long as its rail keeps two other stacks. A gap between two
+signal wires is left for the check to report.
+
 Timing
 ------
 

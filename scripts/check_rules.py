@@ -420,4 +420,5 @@ def main():
     sys.exit(0 if failures == 0 else 1)
 
 
-main()
+if __name__ == "__main__":
+    main()

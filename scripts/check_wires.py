@@ -45,7 +45,7 @@ def main():
     parser = argparse.ArgumentParser(description="bends and line-end gaps of M4 to M7 over a whole layout")
     parser.add_argument("gds")
     parser.add_argument("--top", help="top cell, by default the layout's only top cell")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--layers", default="M4,M5,M6,M7", help="the layers to check, all present in the layout")
     parser.add_argument("--show", type=int, default=10, help="places listed per layer and rule")
     args = parser.parse_args()
 
@@ -61,7 +61,12 @@ def main():
     print(f"check_wires: {args.gds}, top cell {top.name}, {layout.dbu * 1000:g} nm a unit")
 
     errors = 0
+    names = args.layers.split(",")
+    if not names or any(name not in [layer[0] for layer in LAYERS] for name in names):
+        stop(f"--layers takes some of {', '.join(layer[0] for layer in LAYERS)}, not {args.layers}")
     for name, number, direction, width, pitch in LAYERS:
+        if name not in names:
+            continue
         index = layout.find_layer(number, 0)
         if index is None:
             stop(f"layer {name} ({number}/0) missing from {args.gds}")

@@ -79,7 +79,7 @@ The stages can also be run one by one, with outputs in `build/zcal_dac/` and `bu
     make dac-synth dac-floorplan dac-place dac-scan dac-cts dac-trunk dac-route dac-final dac-views dac-final-png
     make top-synth top-floorplan top-place top-scan top-cts top-trunk top-route top-eco top-final top-final-png
 
-`dac-trunk` and `top-trunk` classify the clock trunk after the tree and draw it as fixed wires (`flow/lib/trunk_route.py`, report in `build/LEVEL/reports/trunk.txt`). `top-eco` swaps cell flavours on the routed top to close setup and slew, and puts a buffer on any net still over the slew limit and delay cells on hold misses (with a 12 ps margin on paths from the top's input ports), routing only the touched nets again (`flow/zcal_top/eco.tcl`, `flow/lib/eco_hold.tcl`), and the top's final layout is built from its result. With `RECORD=1`, `make signoff` also writes the sign-off figures to `runs/signoff.csv`, which `signoff run --record` keeps for later runs to be compared with.
+`dac-trunk` and `top-trunk` classify the clock trunk after the tree and draw it as fixed wires (`flow/lib/trunk_route.py`, report in `build/LEVEL/reports/trunk.txt`). `top-eco` swaps cell flavours on the routed top to close setup and slew, and puts a buffer on any net still over the slew limit and delay cells on hold misses (with a 12 ps margin on paths from the top's input ports), routing only the touched nets again (`flow/zcal_top/eco.tcl`, `flow/lib/eco_hold.tcl`), and the top's final layout is built from its result. Ahead of the final stage, each level takes out the supply's stacks from an M2 rail to an M5 strap whose M4 pad leaves a line end of another wire less than 40 nm away on the same or an adjacent track, where the rail keeps two other stacks (`flow/lib/supply_gaps.py`, report in `build/LEVEL/reports/supply_gaps.txt`). The router is given no rule for such gaps. With `RECORD=1`, `make signoff` also writes the sign-off figures to `runs/signoff.csv`, which `signoff run --record` keeps for later runs to be compared with.
 
 On the build of 2270b57 (dac-final-9 and top-final-9), the partition took 34 minutes from an empty `build/` to its views on 6 threads (routing 27 of them), the top 136 minutes from its floorplan to the end of its route stage on 10 threads (routing 111, beside other runs), its ECO, final and GDS stages 4 minutes, and the sign-off step 45 minutes: 221 minutes from the start to the end of the sign-off step ([runs/rebuild_final9.rst](runs/rebuild_final9.rst)). The top, redone from its trunk stage on that build (top-final-10), took 153 minutes to the end of the sign-off step: trunk 14, route 95, ECO to GDS 4, views 1.5 and sign-off 39 ([runs/rebuild_final10.rst](runs/rebuild_final10.rst)). Earlier builds on slower machines took up to 2.5 times as long ([runs/rebuild_final7.rst](runs/rebuild_final7.rst)).
 
