@@ -1,5 +1,7 @@
 # Supply via stacks at line-end gaps
 
+import bisect
+import math
 import os
 import sys
 from collections import defaultdict
@@ -19,8 +21,11 @@ REPORT = os.environ["REPORT"]
 TIP_GAP = 40
 TIP_LENGTH = 500
 LAYERS = ["M4", "M5", "M6", "M7"]
-# The layers of the core grid's stacks from the M2 rails up to the M5 straps
-STACK_BOTTOMS = ("M2", "M3", "M4")
+# The vias of a core grid stack from an M2 rail to an M5 strap that are taken out, by their lower layer. The
+# rail keeps its VIA23 and M3 piece, so that no supply metal is cut off and the extraction does not change.
+STACK_BOTTOMS = ("M3", "M4")
+# Largest landing piece of a stack, in um
+PIECE_SIZE = 0.5
 
 
 def via_pads(via, x, y):
@@ -120,25 +125,40 @@ def main():
     for index, (net, _, via, centre) in enumerate(vias):
         if via.getBottomLayer().getName() in STACK_BOTTOMS:
             stacks[(net, centre)].append(index)
+    # pdngen draws a stack's landing pieces as shapes of their own, small and centred on it
     rails = defaultdict(set)
     rail_of = {}
+    pieces = defaultdict(list)
+    by_row = defaultdict(list)
+    for key in stacks:
+        by_row[key[0]].append((key[1][1], key[1][0], key))
+    for rows in by_row.values():
+        rows.sort()
     for net in block.getNets():
         if not net.isSpecial():
             continue
         for swire in net.getSWires():
             for box in swire.getWires():
-                if box.isVia() or box.getTechLayer().getName() != "M2":
+                if box.isVia():
                     continue
-                for key in stacks:
-                    if key[0] == net.getName() and box.xMin() <= key[1][0] <= box.xMax() \
-                            and box.yMin() <= key[1][1] <= box.yMax():
+                layer_name = box.getTechLayer().getName()
+                small = max(box.xMax() - box.xMin(), box.yMax() - box.yMin()) <= PIECE_SIZE * units
+                rows = by_row[net.getName()]
+                start = bisect.bisect_left(rows, (box.yMin(),))
+                for _, x, key in rows[start:bisect.bisect_right(rows, (box.yMax(), math.inf))]:
+                    if not box.xMin() <= x <= box.xMax():
+                        continue
+                    if layer_name == "M2":
                         rails[box].add(key)
                         rail_of[key] = box
+                    elif layer_name == "M4" and small:
+                        pieces[key].append(box)
     print(f"supply_gaps: {len(vias)} supply vias, {len(stacks)} stacks from the rails", flush=True)
 
     lines = []
     summaries = []
     removed = set()
+    removed_pieces = []
     for layer_name in LAYERS:
         layer = db_tech.findLayer(layer_name)
         grid = block.findTrackGrid(layer)
@@ -167,6 +187,7 @@ def main():
                                  "the last ones on its rail")
                     continue
                 removed.update(members)
+                removed_pieces.extend(pieces[key])
                 rails[rail].discard(key)
                 taken += 1
                 lines.append(f"{layer_name} removed the stack of {key[0]} at {key[1][0] / units:.3f} {key[1][1] / units:.3f} um")
@@ -182,10 +203,12 @@ def main():
 
     for index in sorted(removed):
         odb.dbSBox.destroy(vias[index][1])
+    for box in removed_pieces:
+        odb.dbSBox.destroy(box)
     odb.write_db(block.getDataBase(), TARGET)
     with open(REPORT, "w") as handle:
         handle.write("".join(line + "\n" for line in summaries + lines))
-    print(f"supply_gaps: {len(removed)} vias removed, wrote {TARGET}", flush=True)
+    print(f"supply_gaps: {len(removed)} vias and {len(removed_pieces)} landing pieces removed, wrote {TARGET}", flush=True)
 
 
 main()
