@@ -490,6 +490,34 @@ count are not measured before routing.
      - 51,221 at the route stage
      - 75,613
      - `Top rebuilt from its tree stage with the balancing mended <rebuild_top13.rst>`_
+   * - dac-final-13
+     - ``zcal_dac``
+     - final layout from an empty ``build/`` at 7e0db0a, with the
+       supply-gap stage of 263c41a (13 rail stacks taken out); SIGNOFF PASS,
+       29 checks; no bend and no line-end gap on M4 to M6
+     - +10.3 (sign-off)
+     - 0
+     - +0.6 (FF, sign-off)
+     - 0
+     - 0 (router, seven iterations, and the sign-off routing check)
+     - 37,745 at the route stage
+     - 11,507
+     - `Rebuild with whole-layout wire checks <rebuild_final13.rst>`_
+   * - top-14
+     - ``zcal_top``
+     - final layout from an empty ``build/`` at 7e0db0a and 3e0e3b1 on
+       dac-final-13's views (channel vias mended), with the supply-gap stage
+       of 263c41a (32 rail stacks taken out); SIGNOFF OPEN on mutants alone,
+       29 passed; no bend and no
+       line-end gap on M4 to M7
+     - +21.9 (sign-off)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0 (router, five iterations, and the sign-off routing check)
+     - 51,221 at the route stage
+     - 75,613
+     - `Rebuild with whole-layout wire checks <rebuild_final13.rst>`_
 
 The cell counts of placed runs leave out taps, and the top's count is its
 own logic without the partitions. The core area of the top includes the four

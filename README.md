@@ -2,31 +2,31 @@
 
 Zojila-CAL is the interleave-mismatch calibration engine of a four-channel RF DAC transmit path, built on ASAP7 at 1.1 GHz. Each DAC interleaves eight sub-DACs. The engine averages each DAC's observation stream, correlates it against a training tone for every sub-DAC, measures how the offset, gain and skew trims move the result, and solves a 3x3 least-squares system per sub-DAC for new trims. It repeats until the residual falls below a programmed threshold. The block has two hardened levels: four identical partitions `zcal_dac` (one per DAC, with four 1R1W banks and a twiddle memory each) and the top `zcal_top` (APB, sequencer, measurement store, solver), with 24 SRAMs in all.
 
-![Final zcal_top, top-13](runs/images/zcal_top_final13.png)
+![Final zcal_top, top-14](runs/images/zcal_top_final14.png)
 
 The clock-trunk rule is the specification's: the trunk is every clock net that reaches a clock sink more than 40 um from its driver, classified after the tree and stored with the database, and it is drawn by script as fixed wires on the trunk layers before signal routing (`flow/lib/trunk_route.py`). The partition's `clk` pin stands on M6 under an M7 riser, so the top's trunk meets it without a segment below M6. The partition's Liberty views carry the clock slew measured at the partition pins in the routed top.
 
 **`zcal_dac` is signed off at the current constraints; `zcal_top` is not: its sign-off is OPEN on the mutant check alone.** Since d1c36d8 the partition's port budgets are those of the design specification (section Timing: `obs*` 470 ps, `trim*` 510 ps, the south buses 450 ps, and -35 ps minimum on every partition port), and `scan_en` is timed in the shift mode at both levels, in flat timing and in the timing views. Before that, the partition was constrained to 440, 480 and 300 ps with a minimum of 0, and `scan_en` was held at 1 in shift, so its switch between shift and capture had no check.
 
-The current layouts are dac-final-12 (the build of 06cad6e from an empty `build/`, [runs/rebuild_final12.rst](runs/rebuild_final12.rst)) and top-13, the top redone from its tree stage on the same placement at cfe18f6 and b67c7f8 ([runs/rebuild_top13.rst](runs/rebuild_top13.rst)). `make signoff RECORD=1` on them gave:
+The current layouts are dac-final-13 and top-14, both built from an empty `build/` at 7e0db0a with the supply-gap stage of 263c41a ([runs/rebuild_final13.rst](runs/rebuild_final13.rst)). Their routing and timing are those of dac-final-12 and top-13. The top's grid no longer puts a via where one strap ends inside another, which had made M5 and M6 bend in the channels between partitions, and each level takes out the supply stacks whose M4 pads left wire ends under 40 nm away (13 in the partition, 32 in the top). `make signoff RECORD=1` on them, 2026-12-25, took 42 minutes and gave:
 
-- dac-final-12: SIGNOFF PASS, 29 checks, setup +10.3 ps, hold +0.6 ps (the same figures as on the build of 06cad6e, [runs/zcal_dac_signoff_final12.txt](runs/zcal_dac_signoff_final12.txt)).
-- top-13, on dac-final-12's views: SIGNOFF OPEN, 29 passed, open: mutants ([runs/zcal_top_signoff_top13.txt](runs/zcal_top_signoff_top13.txt)); setup +21.9 ps, hold +8.7 ps. The `signoff` step of `make signoff` counts an OPEN verdict as passed, because the command exits 0; only SIGNOFF PASS signs a level off.
-- Own checks on the same layouts, all 18 steps passed: flat timing meets setup (+12.8 ps at SS) and hold (+0.6 ps at FF, inside the partitions; `scan_en` into the top's multiplier +17.9 ps at FF) in both modes; the flat clock check gives insertion 532.6 ps and skew 65.3 ps at SS (343.7 and 55.7 ps at FF), the top's registers 1.8 ps before the partitions' at SS; the rule check counts zero on all three rules at both levels; scan shift passes through all 19 chains; the four-state reset check and the floorplan checks pass.
+- dac-final-13: SIGNOFF PASS, 29 checks, setup +10.3 ps, hold +0.6 ps ([runs/zcal_dac_signoff_final13.txt](runs/zcal_dac_signoff_final13.txt)).
+- top-14, on dac-final-13's views: SIGNOFF OPEN, 29 passed, open: mutants ([runs/zcal_top_signoff_top14.txt](runs/zcal_top_signoff_top14.txt)); setup +21.9 ps, hold +8.7 ps. The `signoff` step of `make signoff` counts an OPEN verdict as passed, because the command exits 0; only SIGNOFF PASS signs a level off.
+- Own checks on the same layouts, all 24 steps passed: the wire-shape check finds no bend and no line-end gap under 40 nm on M4 to M7 over either whole layout, and fails on both of its bad inputs; flat timing meets setup (+12.8 ps at SS) and hold (+0.6 ps at FF, inside the partitions; `scan_en` into the top's multiplier +17.9 ps at FF) in both modes; the flat clock check gives insertion 532.6 ps and skew 65.3 ps at SS (343.7 and 55.7 ps at FF); the rule check counts zero on all three rules at both levels; scan shift passes through all 19 chains; the four-state reset check and the floorplan checks pass.
 
-The views in `views/` are those of dac-final-12 and top-13. The open item:
+The views in `views/` are those of dac-final-13 and top-14, equal byte for byte to those of dac-final-12 and top-13. The open item:
 
 | level | item | figure | state |
 |---|---|---|---|
 | `zcal_top` | mutants on the main bench | 25 of 30, bar 26 | open: the five survivors change no port ([runs/mutants.rst](runs/mutants.rst)); in `signoff/pending` |
 
-top-12's slew pin, its flat hold misses from the scan ports and its flat clock skew at SS are gone in top-13. The cause and the fix of each are in [runs/rebuild_top13.rst](runs/rebuild_top13.rst).
+The sign-off DRC reads a sample of the top's windows, and the kit's deck reports no line-end gap on adjacent M5 or M7 tracks, so `scripts/check_wires.py` measures both rules over each whole layout; it stands beside the sign-off, which does not judge the line-end rules. The testbench also runs at four correlator lanes in `make check` (`scripts/lanes_bench.sh`), because the sign-off bench runs only at the package's `LANES = 1`.
 
 Release 1.0 is therefore not declared.
 
 ## Targets and results
 
-Timing, cells, SLVT share, utilization, port registers, clock, rule check, DRC, LVS and scan figures are from dac-final-12 and top-13 and the sign-off step of 2026-12-24 (`make signoff RECORD=1`, [runs/rebuild_top13.rst](runs/rebuild_top13.rst)). Throughput, DFT pass, coverage, mutant and IR-drop figures are from dac-final-9 and top-final-10 (the build of 2270b57) at the constraints before d1c36d8, from that build's sign-off step or, for mutant and coverage figures, its release runs; the sign-off step of 2026-12-24 passed those checks again, except the top's mutants (open), without their figures being copied here. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
+All figures are from dac-final-13 and top-14 and the sign-off step of 2026-12-25 (`make signoff RECORD=1`, [runs/rebuild_final13.rst](runs/rebuild_final13.rst)), except the mutant figures on the main bench alone, which are from the release runs on the build of 2270b57; this sign-off step gave the top the same 83.3% and 85%. Flow runs are listed in [runs/runs.rst](runs/runs.rst). Figures come from the sign-off command on extracted parasitics unless the last column names a script.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -47,6 +47,7 @@ Timing, cells, SLVT share, utilization, port registers, clock, rule check, DRC, 
 | static IR drop | 1% partition, 2% top | `zcal_dac` 0.78%, `zcal_top` 1.41% (9.84 mV, the worse of VDD and VSS) | sign-off |
 | manufacturability rule check | zero counts | 0 on all three rules at both levels (`zcal_top`: 106 trunk nets, 2,577 segments and patches below the trunk layers examined), and no unlisted clock net over 50 um at either level | `scripts/check_rules.py`, [runs/rules_report.txt](runs/rules_report.txt) |
 | DRC and LVS | kit decks | DRC, LVS and the sign-off routing check clean at both levels | sign-off |
+| kit wire rules over the whole layout | no bend on M4 to M7, 40 nm between line ends on the same or an adjacent track | 0 bends and 0 gaps at both levels, after 13 and 32 supply stacks were taken out | `scripts/check_wires.py` |
 | scan shift | every chain | 4 chains of 997 flops in `zcal_dac`, 19 chains through the whole design | `scripts/scan_shift.sh` |
 
 ## Using the repository
